@@ -1,0 +1,150 @@
+==================================
+Kingbird-MQT design review record
+==================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the same documents. Each row
+gives the failing case, its severity, the fix that the design carries (or the
+reason for none) and the test or run that covers it. Runs of the top-level
+testbench are named by their plusargs (``test=reset`` and so on).
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - rst_n held for 3 clk cycles during an AHB write: the clk side samples the
+       still-high request after its reset and writes, while the hclk side has
+       already answered ERROR.
+     - high
+     - A receiver acts on a request only after seeing it low since its reset; a
+       requester waits for the acknowledge to fall; the clk reset state reaches
+       hclk through a synchronizer that hresetn does not clear; each reset has a
+       stated minimum length. The MBIST start bit follows the same rules.
+     - ``test=reset``; ``tests/unit/control/run.sh``
+   * - DR-2
+     - Two SRAM clock gates: with A_CLK's gate closed in bist mode the BIST read
+       registers have no launching clock in timing.
+     - high
+     - One gate a macro drives A_CLK, A_BIST_CLK and the read register.
+     - sign-off timing in bist mode
+   * - DR-3
+     - The IJTAG input budget of 20 ns meets the falling tck edge 0.6 ns late in
+       shift, where tck is replaced by clk at 40 ns.
+     - medium
+     - The IJTAG budgets cover func and bist only; the network is held
+       deselected in shift.
+     - sign-off sdc and slack in shift mode
+   * - DR-4
+     - A test clock mux tapped at a late leaf puts the hclk registers 0.5 ns
+       behind the clk registers and a synchronizer path misses hold in shift.
+     - medium
+     - The muxes' clk inputs are tapped at the clk registers' mean arrival;
+       hold is repaired in all three modes.
+     - sign-off hold in shift mode; clock skew script
+   * - DR-5
+     - A BIST mode bit in a tck register that rst_n does not clear powers up as
+       1 with tck stopped and closes every functional SRAM gate.
+     - medium
+     - The clk-domain flip-flop u_regs/bist_enable, reset by rst_n and loaded
+       from the synchronized mode bits, drives the gates and A_BIST_EN.
+     - ``test=tck_stopped``; gate-level runs from random starts
+   * - DR-6
+     - The host writes the limit table of a disarmed channel; the path sits
+       behind closed unit gates and hreadyout stays low. Gates closing before the
+       pipeline drains hold back the last symbol's event.
+     - high
+     - Each SRAM wrapper has its own gate for host accesses; unit gates close
+       only after a 64-cycle drain.
+     - ``test=ahb_access``; ``test=idle``
+   * - DR-7
+     - At +50 ppm a stuffed symbol every 20,000 samples finds every tap
+       multiplier busy and is lost.
+     - high
+     - Two interpolants in one sample period; the update slot of the symbol
+       before a stuffed one is skipped, decided from the sample stream.
+     - ``test=ppm``; ``tests/unit/timing/run.sh``; ``tests/unit/equalizer/run.sh``
+   * - DR-8
+     - Back-to-back events write four words into the event log, so an AHB read
+       there waits four cycles, and a tap restore makes a tap-store read wait
+       EQ_TAPS cycles; a one-cycle wait was stated.
+     - medium
+     - Each wrapper returns host read data with a valid strobe and the bridge
+       waits for it; the interface specification states the worst waits.
+     - ``test=ahb_wait``
+   * - DR-9
+     - With symbols 8 cycles apart a 10-cycle loop reaches symbol n+2, with 12
+       cycles apart n+1, so the same samples give different decisions.
+     - medium
+     - The phase from symbol n is applied to symbol n+2 exactly through a
+       two-entry queue.
+     - ``test=spacing``; ``tests/unit/carrier/run.sh``
+   * - DR-10
+     - The cells bar of 210,000 with the 1.5 size ratio passes a netlist of
+       315,000 cells.
+     - medium
+     - None in the limits: the bar is a ceiling. EQ_TAPS sets the size after
+       the first synthesis and the count is reported against 105,000.
+     - cell count in runs/ and the README's target table
+   * - DR-11
+     - A 2,650 by 1,770 um die holds the synthesized cells at 62% but the
+       routed design at 73%.
+     - high
+     - The first floorplan uses 2,820 by 1,880 um; the outline is recomputed
+       from the routed cell area at RTL freeze.
+     - floorplan check script; outline at RTL freeze
+   * - DR-12
+     - An SRAM clock offset spends half the skew cap while input hold still
+       needs delay cells.
+     - medium
+     - SRAM clock pins are balanced with their registers within 0.1 ns; input
+       hold is met with delay cells.
+     - clock skew script; sign-off hold at both corners
+   * - R2-1
+     - Disarming in mid-traffic closes the unit gates while a history write
+       request or a violation strobe is high, which hangs host reads of that
+       bank or raises an event every cycle.
+     - high
+     - Disarm only blocks new samples; the gates close after the same
+       64-cycle drain as for missing samples.
+     - ``test=ahb_access``
+   * - R2-2
+     - hresetn falls while the first clk synchronizer stage holds a write
+       request; the cleared payload is written to address 0.
+     - high
+     - Payload registers have no reset and hold until the acknowledge has
+       fallen; hresetn's minimum length covers the longest access.
+     - ``test=reset``; ``tests/unit/control/run.sh``
+   * - R2-3
+     - The first AHB transfer after hresetn is lost while the slave's release
+       synchronizer still holds it in reset.
+     - high
+     - hresetn is released synchronously to hclk, as AHB-Lite specifies, and
+       resets the slave directly; its recovery and removal are timed.
+     - ``test=reset``; ``tests/unit/control/run.sh``
+   * - R2-4
+     - A tap restore into a disarmed or frozen channel never runs, because the
+       equalizer gates are closed.
+     - high
+     - A pending tap save, restore or reset opens the equalizer gates until it
+       completes.
+     - ``test=ahb_access``
+
+2. Checked and found sound
+==========================
+
+The reviewers recomputed these and found no fault: the 24-cycle and 11-cycle
+budget sums; 192 real products a symbol on 24 multipliers; the 41-bit event and
+the two-entry merge queue with both channels triggering together; one write a
+history bank every 8 cycles; the IR-drop plan; the idle and partial-load
+estimates; the stage timing of the two-stage multiply, the Farrow interpolator
+and the limit-table read; the I/O budgets; the insertion delay with large
+buffers on the gated branches; and hresetn alone in mid-transfer.
