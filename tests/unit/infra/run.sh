@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Builds and runs the wrapper and IJTAG unit testbenches
+# ============================================================================
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=${INFRA_UNIT_WORK:-$root/build/tests/unit/infra}
+stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+rtl="$root/rtl/kb_clock_gate.sv $root/rtl/kb_clock_mux.sv $root/rtl/kb_sync.sv $root/rtl/kb_reset_sync.sv
+     $root/rtl/kb_sram_port.sv $root/rtl/kb_sram_512x32.sv $root/rtl/kb_sram_256x32.sv
+     $root/rtl/kb_sram_256x16.sv $root/rtl/kb_mbist.sv $root/rtl/kb_ijtag_network.sv"
+kit="$stdcell/sg13g2_udp.v $stdcell/sg13g2_stdcell.v
+     $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+     $sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+
+passed=0
+failed=0
+
+if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$sram" ]; then
+  echo "PDK_ROOT does not hold the SG13G2 kit"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+build() {
+  local top=$1
+  shift
+  mkdir -p "$work/$top"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module "$top" --Mdir "$work/$top" -o tb "$@" $rtl $kit > "$work/$top/build.log" 2>&1
+}
+
+run() {
+  local top=$1
+  local log="$work/$top.log"
+  if [ ! -x "$work/$top/tb" ]; then
+    failed=$((failed + 1))
+    echo "FAIL  $top: build failed, see $work/$top/build.log"
+    return
+  fi
+  "$work/$top/tb" > "$log" 2>&1
+  local status=$?
+  local summary
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$log" | tail -1)
+  if [ $status -eq 0 ] && echo "$summary" | grep -q ' 0 failed'; then
+    passed=$((passed + 1))
+    echo "pass  $top: $summary"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $top: ${summary:-no result}"
+    grep -E 'FAIL' "$log" | head -20 | sed 's/^/      /'
+  fi
+}
+
+rm -f "$work"/tb_*/tb
+build tb_sram_wrapper "$here/tb_sram_wrapper.sv" "$here/sram_wrapper_checker.sv" &
+build tb_ijtag_mbist "$here/tb_ijtag_mbist.sv" &
+wait
+
+run tb_sram_wrapper
+run tb_ijtag_mbist
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
