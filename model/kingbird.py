@@ -15,7 +15,7 @@ from equalizer import Equalizer
 from measure   import Measure
 from timing    import SampleInput, TimingRecovery
 
-EQ_TAPS_DEFAULT = 24
+EQ_TAPS_DEFAULT = 10
 
 # global registers
 ID_VALUE        = 0x4B420100
