@@ -220,16 +220,19 @@ module kb_channel_regs #(
   end
 
   // The units that take arm_rise or hist_rearm also open for the cycle of
-  // that strobe, because an idle channel has their gates closed.
+  // that strobe, because an idle channel has their gates closed. Every gate
+  // is open during reset: simulation evaluates an asynchronous reset only on
+  // its own edge or on a clock edge, so the units behind the gates then start
+  // from their reset values whatever their power-up state.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      en_input     <= 1'b0;
-      en_timing    <= 1'b0;
-      en_eq_filter <= 1'b0;
-      en_eq_update <= 1'b0;
-      en_carrier   <= 1'b0;
-      en_measure   <= 1'b0;
-      en_history   <= 1'b0;
+      en_input     <= 1'b1;
+      en_timing    <= 1'b1;
+      en_eq_filter <= 1'b1;
+      en_eq_update <= 1'b1;
+      en_carrier   <= 1'b1;
+      en_measure   <= 1'b1;
+      en_history   <= 1'b1;
     end else begin
       en_input     <= cfg_arm | active | arm_rise_next;
       en_timing    <= sample_armed | active;

@@ -54,6 +54,7 @@ module kb_mbist #(
   logic                armed;
   logic                test_begin;
   logic                running;
+  logic                reset_hold;
   state_t              state;
   logic [2:0]          count;
   logic [MEMORIES-1:0] remaining;
@@ -100,12 +101,25 @@ module kb_mbist #(
     end
   end
 
+  // Reset opening
+  // The gate is held open while rst_n is low. Simulation evaluates an
+  // asynchronous reset only on its own edge or on a clock edge, so every flop
+  // behind the gate then starts from its reset value whatever its power-up
+  // state; in silicon the reset acts without the clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+    end else begin
+      reset_hold <= 1'b0;
+    end
+  end
+
   // Controller clock gate
   // The gate stays open while a test runs, so that a drop of bist_enable
   // can stop the test and release the wrappers.
   kb_clock_gate u_cg (
     .clk         (clk),
-    .enable      (bist_enable | running),
+    .enable      (bist_enable | running | reset_hold),
     .test_enable (scan_en),
     .gated_clk   (bist_clk)
   );

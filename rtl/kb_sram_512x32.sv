@@ -36,6 +36,7 @@ module kb_sram_512x32 (
 
   logic        gated_clk;
   logic        clock_enable;
+  logic        reset_hold;
   logic        memory_enable;
   logic        write_enable;
   logic        read_enable;
@@ -48,10 +49,23 @@ module kb_sram_512x32 (
   logic [31:0] bist_write_data;
   logic [31:0] read_data;
 
+  // Reset opening
+  // The gate is held open while rst_n is low. Simulation evaluates an
+  // asynchronous reset only on its own edge or on a clock edge, so every flop
+  // behind the gate then starts from its reset value whatever its power-up
+  // state; in silicon the reset acts without the clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+    end else begin
+      reset_hold <= 1'b0;
+    end
+  end
+
   // Memory clock gate
   kb_clock_gate u_cg (
     .clk         (clk),
-    .enable      (clock_enable),
+    .enable      (clock_enable | reset_hold),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
