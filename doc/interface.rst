@@ -336,7 +336,8 @@ Offset   Name          Access  Reset         Content
 =======  ============  ======  ============  ====================================================
 
 STATUS[0] follows the bist_mode bits of the three test data registers,
-synchronized to clk, within four clk cycles.
+synchronized to clk, within four clk cycles, once the bits have been seen all
+low since rst_n ended. Until then it reads 0 whatever the bits hold.
 
 5.2 Channel registers
 ---------------------
@@ -627,8 +628,9 @@ state returns to its reset value, with the initial equalizer taps. EVENT_COUNT
 and LOG_POINTER return to 0. The memories, the test data registers and the
 SIBs keep their contents. The first clk cycle after the reset sees every clock
 gate closed and BIST disabled, whatever the sample inputs and the test data
-registers show. STATUS[0] then follows the bist_mode bits again within four
-clk cycles. A running BIST test stops, its done and fail fields clear, and a
+registers show. STATUS[0] then stays 0 until the bist_mode bits have been seen
+all low, and follows them from then on within four clk cycles, so a host that
+left bist_mode set through rst_n writes it 0 and then 1. A running BIST test stops, its done and fail fields clear, and a
 start bit that is still set must be written 0 and then 1 to begin a new test.
 Host transfers behave as section 8.2 gives.
 

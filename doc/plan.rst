@@ -142,8 +142,11 @@ bist     8.0 ns       test_mode 0, scan_en 0, bist_enable 1       at-speed MBIST
 
 The BIST enable is the clk-domain flip-flop ``u_regs/bist_enable``, reset by
 rst_n and loaded from the synchronized OR of the three ``bist_mode`` bits of the
-test data registers. Functional operation therefore never depends on tap_rst_n
-or on tck running, and case analysis is set on that flip-flop.
+test data registers. The mode bits are taken only after they have been seen low
+since rst_n ended, as the start bit is, because update registers that power up
+at 1 with tck stopped and tap_rst_n never asserted would otherwise switch every
+SRAM to its BIST port. Functional operation therefore never depends on
+tap_rst_n or on tck running, and case analysis is set on that flip-flop.
 
 4. Architecture
 ===============

@@ -30,6 +30,7 @@ module kb_registers (
   localparam logic [7:0] ADDR_SCRATCH     = 8'h10;
 
   logic [2:0]  bist_mode_sync;
+  logic        mode_seen_low;
   logic [31:0] scratch;
 
   logic        block_selected;
@@ -41,19 +42,31 @@ module kb_registers (
   // ==========================================================================
 
   // The mode bits come from tck registers and are synchronized one by one
-  // before they are combined.
-  kb_sync #(.WIDTH(3), .RESET_VALUE(3'b000)) u_bist_mode_sync (
+  // before they are combined. The synchronizer resets to ones, so that only a
+  // low mode bit from the network counts as seen low.
+  kb_sync #(.WIDTH(3), .RESET_VALUE(3'b111)) u_bist_mode_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (bist_mode),
     .q     (bist_mode_sync)
   );
 
+  // The mode bits are taken only after they have been seen low since rst_n
+  // ended. With tck stopped and tap_rst_n never asserted, update registers
+  // that power up at 1 would otherwise switch every SRAM to its BIST port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_seen_low <= 1'b0;
+    end else if (~|bist_mode_sync) begin
+      mode_seen_low <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_enable <= 1'b0;
     end else begin
-      bist_enable <= |bist_mode_sync;
+      bist_enable <= mode_seen_low & (|bist_mode_sync);
     end
   end
 
