@@ -80,7 +80,7 @@ ijtag_ce       in     1         capture enable (rising tck)
 ijtag_se       in     1         shift enable (rising tck)
 ijtag_ue       in     1         update enable (falling tck)
 ijtag_si       in     1         scan data in
-ijtag_so       out    1         scan data out
+ijtag_so       out    1         scan data out, low in test mode
 test_mode      in     1         scan test mode; 0 in operation
 scan_en        in     1         scan shift enable
 scan_in        in     16        scan chain inputs
@@ -495,31 +495,34 @@ side performs the access and raises its acknowledge, and the acknowledge
 returns through a two-stage synchronizer on hclk. With one clk period and one
 hclk period allowed for the resolution of a metastable first stage, the clk
 side answers at most t = 48 + 8 m ns after the request. Here m is 0 for a
-register access and 1 + k for a memory access that waits k clk cycles for
-functional accesses. The worst number of wait states is then
+register access and 2 + k for a memory access that waits k clk cycles for
+functional accesses. The 2 counts the register at the memory's host inputs,
+which stands beside the macro because the bridge sits at the other end of the
+die. The worst number of wait states is then
 
 ::
 
   W = 5 + floor(t / 20)
 
-The worst cases are given below, with the range measured by the unit
-testbench over all phases of clk to hclk, where no synchronizer resolves late.
+The worst cases are given below, with the range measured by the top-level
+testbench (run ``test=ahb_wait``, EQ_TAPS = 10) and, for the register rows, by
+the unit testbench over all phases of clk to hclk, where no synchronizer
+resolves late.
 
 ==============================================================  =======  ======  ============
 Transfer                                                        k (clk)  Worst   Measured
 ==============================================================  =======  ======  ============
 register read or write                                          none     7       5
-memory read or write, no functional access                      0        7       6
-history bank read, one functional write in the way              1        8       6
-event log read during back-to-back events from both channels    4        9       7 to 8
-tap store read during a save or restore, EQ_TAPS = 10           10       11      not measured
-tap store read during a save or restore, EQ_TAPS = 24           24       17      15
-tap store read during a save or restore, EQ_TAPS = 28           28       19      17
+memory read or write, no functional access                      0        8       6
+history bank read, one functional write in the way              1        8       not measured
+event log read during back-to-back events from both channels    4        9       8
+tap store read during a save or restore, EQ_TAPS = 10           10       12      7
+tap store read during a save or restore, EQ_TAPS = 28           28       19      not built
 ERROR for an unmapped address                                   none     8       6
 ERROR for size, alignment or clk-domain reset                   none     1       1
 ==============================================================  =======  ======  ============
 
-For a tap store access during a save or restore, W = 5 + floor((56 + 8
+For a tap store access during a save or restore, W = 5 + floor((64 + 8
 EQ_TAPS) / 20). A transfer that follows another one directly also waits for
 the previous acknowledge to fall. This adds at most 3 wait states, and a
 register read right after another read has at most 10 (6 to 8 measured).

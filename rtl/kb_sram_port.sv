@@ -54,6 +54,10 @@ module kb_sram_port #(
 );
 
   logic                    fn_access;
+  logic                    host_request;
+  logic                    host_write;
+  logic [ADDRESS_BITS-1:0] host_address;
+  logic [DATA_BITS-1:0]    host_data;
   logic                    host_issue;
   logic                    host_access;
   logic                    host_busy;
@@ -71,16 +75,33 @@ module kb_sram_port #(
   logic [ADDRESS_BITS-1:0] address_compare;
   logic                    mismatch;
 
+  // Host input registers
+  // The host port comes from the bridge at the far end of the die, so its
+  // inputs are registered at the macro before they meet the access mux.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_request <= 1'b0;
+      host_write   <= 1'b0;
+      host_address <= '0;
+      host_data    <= '0;
+    end else begin
+      host_request <= host_req;
+      host_write   <= host_we;
+      host_address <= host_addr;
+      host_data    <= host_wdata;
+    end
+  end
+
   // Functional and host selection
   assign fn_access   = fn_en & ~bist_enable;
-  assign host_issue  = host_req & ~host_busy & ~fn_access;
+  assign host_issue  = host_request & ~host_busy & ~fn_access;
   assign host_access = host_issue & ~bist_enable;
 
   assign macro_memory_enable = fn_access | host_access;
-  assign macro_write_enable  = fn_access ? fn_we    : host_access & host_we;
-  assign macro_read_enable   = fn_access ? ~fn_we   : host_access & ~host_we;
-  assign macro_address       = fn_access ? fn_addr  : host_addr;
-  assign macro_write_data    = fn_access ? fn_wdata : host_wdata;
+  assign macro_write_enable  = fn_access ? fn_we    : host_access & host_write;
+  assign macro_read_enable   = fn_access ? ~fn_we   : host_access & ~host_write;
+  assign macro_address       = fn_access ? fn_addr  : host_address;
+  assign macro_write_data    = fn_access ? fn_wdata : host_data;
 
   // Host handshake
   // A new host access needs host_req low after the previous one, so a request
@@ -91,7 +112,7 @@ module kb_sram_port #(
       host_stage <= 1'b0;
       host_done  <= 1'b0;
     end else begin
-      host_busy  <= host_issue | (host_busy & host_req);
+      host_busy  <= host_issue | (host_busy & host_request);
       host_stage <= host_issue;
       host_done  <= host_stage;
     end
@@ -174,6 +195,7 @@ module kb_sram_port #(
   // keeps the gate open for the edge that returns it.
   assign clock_enable = fn_en
                       | host_req
+                      | host_request
                       | host_busy
                       | read_pending
                       | bist_sel

@@ -2288,7 +2288,7 @@ module kingbird_tb;
         end
         wait_tap_idle(1);
       end
-      bound = 5 + (56 + 8 * taps) / 20 + WAIT_FOLLOWING;
+      bound = 5 + (64 + 8 * taps) / 20 + WAIT_FOLLOWING;
       note($sformatf("tap store read during a tap command: worst %0d waits, bound %0d", worst_tap, bound));
       if (worst_tap > bound) begin
         fail($sformatf("tap store read waited %0d hclk cycles during a tap command, bound %0d", worst_tap, bound));

@@ -74,6 +74,10 @@ module sram_wrapper_checker #(
   bit            host_expect_valid;
   int            host_due;
   bit            host_busy;
+  bit            host_req_held;
+  bit            host_we_held;
+  logic [AW-1:0] host_addr_held;
+  logic [DW-1:0] host_wdata_held;
   bit            error_expect [int];
   logic [AW-1:0] error_address [int];
   bit            fail_model;
@@ -112,6 +116,10 @@ module sram_wrapper_checker #(
     gated_edges       = 0;
     host_due          = -1;
     host_busy         = 1'b0;
+    host_req_held     = 1'b0;
+    host_we_held      = 1'b0;
+    host_addr_held    = '0;
+    host_wdata_held   = '0;
     fail_model        = 1'b0;
     host_waits_seen   = 0;
     bist_errors_seen  = 0;
@@ -143,7 +151,8 @@ module sram_wrapper_checker #(
     if (rst_n) begin
       // Observe the cycle that ends at this edge
       fn_access  = fn_en && !bist_enable;
-      host_issue = host_req && !host_busy && !fn_access;
+      // the wrapper registers the host inputs before it uses them
+      host_issue = host_req_held && !host_busy && !fn_access;
 
       if (fn_access && fn_we) begin
         model[fn_addr] = fn_wdata;
@@ -155,20 +164,24 @@ module sram_wrapper_checker #(
       if (host_issue) begin
         host_due          = cycle + 2;
         host_expect_valid = 1'b0;
-        if (!bist_enable && host_we) begin
-          model[host_addr] = host_wdata;
-          known[host_addr] = 1'b1;
-        end else if (!bist_enable && known[host_addr]) begin
-          host_expect       = model[host_addr];
+        if (!bist_enable && host_we_held) begin
+          model[host_addr_held] = host_wdata_held;
+          known[host_addr_held] = 1'b1;
+        end else if (!bist_enable && known[host_addr_held]) begin
+          host_expect       = model[host_addr_held];
           host_expect_valid = 1'b1;
         end
         if (host_wait > 0) begin
           host_waits_seen++;
         end
-      end else if (host_req && !host_busy) begin
+      end else if (host_req_held && !host_busy) begin
         host_wait++;
       end
-      host_busy = host_issue || (host_busy && host_req);
+      host_busy       = host_issue || (host_busy && host_req_held);
+      host_req_held   = host_req;
+      host_we_held    = host_we;
+      host_addr_held  = host_addr;
+      host_wdata_held = host_wdata;
 
       check(macro_men == (fn_access || (host_issue && !bist_enable)), "macro enable differs from the expected access");
 
