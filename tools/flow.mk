@@ -1,0 +1,16 @@
+# ==============================================================================
+#  flow.mk
+#  Tool names and invocations for the flow's rules
+# ==============================================================================
+
+SYNTH       := gatesyn
+PLACE_ROUTE := laypnr
+SIMULATOR   := poppy
+EQUIVALENCE := eqcheck
+
+# Synthesis takes the output folder, EQ_TAPS ("default" keeps the RTL's) and
+# the RTL files.
+SYNTH_RUN   := $(SYNTH) tools/synth.tcl
+
+# A layout stage is one OpenROAD Tcl script, run to its end.
+LAYOUT_RUN  := $(PLACE_ROUTE) -exit
