@@ -1,0 +1,66 @@
+# ==============================================================================
+#  3_place.tcl
+#  Global and detailed placement with timing repair
+# ==============================================================================
+
+source flow/libraries.tcl
+source flow/region_groups.tcl
+
+read_db $env(RESULTS)/2_floorplan.odb
+read_sdc constraints/func.sdc
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# ------------------------------------------------------------------------------
+#  Global placement
+# ------------------------------------------------------------------------------
+
+# The plan's 62% is taken over the core less macros and keep-outs; the
+# placer's density counts the same area, with room left for the tree and
+# repair cells.
+set place_density 0.68
+
+global_placement -timing_driven -density $place_density
+
+write_db  $env(RESULTS)/3_1_global_place.odb
+write_def $env(RESULTS)/3_1_global_place.def
+
+# ------------------------------------------------------------------------------
+#  Electrical repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# scan_en and the resets reach every flip-flop, so they get buffer trees here.
+repair_design
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+join_region_groups
+detailed_placement
+
+# ------------------------------------------------------------------------------
+#  Timing repair
+# ------------------------------------------------------------------------------
+
+# Both corners are loaded, so setup is repaired against the slow corner.
+# Hold waits for the clock tree, since clocks are still ideal here. Cells are
+# not sized down: a repair that sized 13,000 cells down ended, timed in full,
+# at -9.8 ns and was taken back whole.
+estimate_parasitics -placement
+repair_timing -setup -skip_size_down
+
+join_region_groups
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db  $env(RESULTS)/3_place.odb
+write_def $env(RESULTS)/3_place.def
+
+# ------------------------------------------------------------------------------
+#  Report
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report_stage 3_place
+source flow/report_timing.tcl
