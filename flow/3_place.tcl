@@ -31,7 +31,13 @@ write_def $env(RESULTS)/3_1_global_place.def
 estimate_parasitics -placement
 
 # scan_en and the resets reach every flip-flop, so they get buffer trees here.
-repair_design
+# The slow library allows slews of several nanoseconds, and repair left wide
+# nets such as the MBIST pattern and the tap-save enable on single buf_1
+# chains with 2 to 3 ns edges, 1.1 to 1.2 ns short of the period. A layout
+# limit of 0.75 ns with 20% margin makes repair build proper trees; the
+# sign-off constraints keep the library's limits.
+set_max_transition 0.75 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
@@ -46,8 +52,10 @@ detailed_placement
 # Hold waits for the clock tree, since clocks are still ideal here. Cells are
 # not sized down: a repair that sized 13,000 cells down ended, timed in full,
 # at -9.8 ns and was taken back whole.
+# A margin of 0.1 ns and repair over the whole negative total, not only the
+# worst path, leave room for the clock tree and routing.
 estimate_parasitics -placement
-repair_timing -setup -skip_size_down
+repair_timing -setup -skip_size_down -repair_tns 100 -setup_margin 0.1
 
 join_region_groups
 detailed_placement

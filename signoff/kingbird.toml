@@ -7,7 +7,7 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/kingbird/synth.v"
+synth = "build/kingbird/1_synth.v"
 def   = "build/kingbird/final.def"
 gds   = "build/kingbird/final.gds"
 
