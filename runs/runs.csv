@@ -6,4 +6,4 @@ stage,commit,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,cells
 3_place EQ_TAPS=10 shared units split,before 6ca20a0,-6.652,-150.857,-0.221,0.098,,,152421
 3_place EQ_TAPS=10 repair taken back,before 6ca20a0,-1.197,-20.085,-0.221,0.098,,,152658
 3_place EQ_TAPS=10,6ca20a0,0.263,0.000,-0.221,0.098,,2259890,152058
-3_place EQ_TAPS=10 slew limit and margin,6ca20a0 with uncommitted flow/3_place.tcl,0.367,0.000,-0.221,0.098,,2254632,152575
+3_place EQ_TAPS=10 slew limit and margin,b236edb,0.367,0.000,-0.221,0.098,,2254632,152575
