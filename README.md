@@ -1,0 +1,85 @@
+# Kingbird-MQT
+
+Kingbird-MQT is the two-channel modulation-quality trigger of a vector signal
+analyzer's acquisition ASIC, in IHP SG13G2 at 125 MHz. Each channel recovers
+symbol timing from complex baseband at two samples per symbol (cubic Farrow
+interpolator, Gardner detector), equalizes it with a T/2-spaced complex LMS
+equalizer, tracks the carrier, measures every symbol's error vector and
+decision region, and records samples, symbols and measurements in its history
+SRAMs. A shared trigger unit turns limit violations into 41-bit events for the
+capture controller and logs them. Registers and memories are reached over
+AHB-Lite, and memory BIST through an IEEE 1687 network. The block is one flat
+level, `kingbird`, with 15 SRAM macros, so the flat timing script of a
+hierarchy does not apply.
+
+![Placed design, placement density](doc/images/placed.png)
+
+*Placed design at EQ_TAPS = 10 (commit b236edb): history banks along the north
+and south edges, tap stores and limit tables on the centre line, the event log
+and the shared units at the east end.*
+
+## Status
+
+**Not signed off.** The block is at the trial-netlist stage: the full RTL at
+full size passes its testbench and the early sign-off, and is placed on the
+designed floorplan with setup met at the slow corner. Clock tree, routing,
+GDS, the full sign-off and the power, IR-drop and clock-tree scripts are not
+done yet. Open items stand in [signoff/pending](signoff/pending).
+Figures below come from commit b236edb unless a row says otherwise.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | at most 8.0 cycles a symbol | 8.000 | testbench `+test=workload` |
+| Trigger latency | at most 24 cycles | 21 (all runs) | testbench, every triggering run |
+| Testbench | all runs pass | 12 of 12, from zero, all-ones and random starts | `tests/bench/run.sh`, `make bench` |
+| Size | about 105,000 cells (bar 210,000) | 134,087 at EQ_TAPS = 10, 223,187 at 24 | synthesis at slow_1p08V_125C, runs/1_synth_size.rst |
+| Setup at slow_1p08V_125C, 5% OCV, 240 ps | met at sign-off | +0.367 ns placed, ideal clocks | `make place`, runs/3_place_slew.rst |
+| Hold at slow and fast | met at sign-off | -0.516 / -0.221 ns placed, not yet repaired | `make place` |
+| Outline | 3:2, 62% at RTL freeze | 2,820 x 1,880 um, 59.0% placed | `scripts/check_floorplan.py` |
+| Early sign-off (sdc, constrained, exceptions) | pass in every mode | SIGNOFF PARTIAL, all four checks pass | `make early` |
+| Mutants | 85% of 30, 70% of 20 control | 76.7% and 65% (first run) | `make mutants` |
+| Insertion delay, skew | at most 3.0 ns, 0.6 ns | not built | |
+| Idle, partial-load power | at most 15%, 55% of full load | not measured | |
+| Static IR drop at 1.25 x full load | at most 2% a rail | not measured | |
+| MBIST on the final netlist | passes | RTL only: passes through each segment | testbench `+test=mbist` |
+
+EQ_TAPS is 10, the value of its range nearest the planned size: each tap costs
+about 2,900 cells a channel (the 16 x 18 multiplier alone is about 10,300 um2,
+since the library has no full-adder cell), so even 10 taps leave the design
+about 28% above the planned 105,000 cells. No function was cut.
+
+## Use
+
+The test command is
+
+    make ci
+
+which runs, and counts, the model and vector checks, the unit tests, the
+sign-off of the sources (`signoff run signoff/kingbird.toml --only
+lock,design,bench` and the mutants), the flow at full size through placement,
+the early sign-off on the placed DEF and the floorplan check. `.ci/run`
+installs what it needs and calls it.
+
+Other targets: `make cases` (vectors from the model), `make unit`, `make bench`,
+`make synth`, `make floorplan`, `make place`, `make early`,
+`make check-floorplan`, `make signoff` (the full sign-off).
+
+The project needs the sign-off command `signoff` (its verdict SIGNOFF PASS is
+the only sign-off), the IHP SG13G2 kit in `$PDK_ROOT`, the flow platform in
+`$FLOW_HOME`, OpenROAD, Verilator 5, Python 3 with NumPy and pytest, and the
+synthesis, layout, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst).
+
+## Contents
+
+| Folder | Holds |
+|---|---|
+| `doc/` | design specification (`plan.rst`), interface specification, review record |
+| `rtl/` | SystemVerilog RTL, one module a file |
+| `model/` | bit-exact reference model, stimulus and vector generator |
+| `tb/`, `tests/` | top-level testbench, vectors in `tests/cases/`, unit and project tests |
+| `constraints/` | one SDC a mode: func, shift, bist |
+| `floorplan/`, `flow/` | floorplan, power grid, scan swap and placement scripts |
+| `tools/` | the tool layer: synthesis script, tool invocations, versions |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | run table and records of the runs that decided something |
