@@ -138,7 +138,48 @@ testbench are named by their plusargs (``test=reset`` and so on).
        completes.
      - ``test=ahb_access``
 
-2. Checked and found sound
+2. Findings from verification
+=============================
+
+The top-level testbench and the first placement found the faults below in
+the design as built. Each is fixed at its cause.
+
+.. list-table:: Verification findings
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - With tck stopped and tap_rst_n never asserted, the test data registers
+       power up with bist_mode at 1; after rst_n the BIST enable flip-flop
+       loads it and every SRAM ignores its functional port (DR-5 not closed
+       by its own fix).
+     - high
+     - The mode bits are taken only after they have been seen low since
+       rst_n ended, and their synchronizer resets to ones.
+     - ``test=tck_stopped`` from an all-ones start; ``test=reset``
+   * - V-2
+     - Unit clock gates closed during reset leave the flip-flops behind them
+       at their power-up values in simulation, which evaluates an
+       asynchronous reset only on an edge; the equalizer's schedule assertion
+       fired at the first samples.
+     - medium
+     - Every clock gate is open while rst_n is low.
+     - every top-level run from zero, all-ones and random starts
+   * - V-3
+     - The host port ran from the bridge at the east end to a memory at the
+       west end and through the access mux in one cycle, 3.3 ns short at
+       placement.
+     - high
+     - Each memory wrapper registers its host inputs beside the macro, one
+       clk cycle more a host access; the stated wait states include it.
+     - placed timing (runs/3_place_slew.rst); ``test=ahb_wait``
+
+3. Checked and found sound
 ==========================
 
 The reviewers recomputed these and found no fault: the 24-cycle and 11-cycle
