@@ -310,6 +310,20 @@ def freeze_exclusions(result, number):
     return set()
 
 
+def freeze_words(result, number):
+    """History words around a freeze: the symbols on both sides of the event
+    that triggered it, the last symbols before the freeze point and the raw
+    samples of their windows."""
+    channel = result.model.channels[number].history
+    if not channel.triggered:
+        return []
+    last    = channel.freeze_index
+    first   = last - max(channel.post, 4)
+    symbols = list(range(first - 2, first + 3)) + list(range(last - 15, last + 1))
+    samples = range(2 * last - 24, 2 * last + 8)
+    return history_words(result, number, symbols, samples, freeze_exclusions(result, number))
+
+
 def last_symbols(result, number, count):
     total = len(result.model.channels[number].symbols)
     return range(max(0, total - count), total)
@@ -446,7 +460,8 @@ def partial(taps):
 @case
 def trigger(taps):
     """Every cause, QPSK on channel 0 and 16-QAM on channel 1, with the same
-    timing, disturbances and overruns on both so that events meet in one cycle."""
+    timing, disturbances and overruns on both so that events meet in one cycle;
+    the first event of each channel freezes its history."""
     symbols   = 1200
     rare      = {QPSK: 0x11, QAM16: 0x33}
     disturbed = dict(noise_bursts=[(1000, 40, 8.0)], impulses=[(1601, 30000 + 0j), (1602, 30000 + 0j)])
@@ -462,7 +477,7 @@ def trigger(taps):
         outer     = axis_levels(modulation)[-1]
         registers = gains(trigger=0x3F, avg_limit=0, mag_limit=outer + outer // 2,
                           region_mask=1 << 1, burst_length=4, history_post=300)
-        plans.append(ChannelPlan(link, overruns=overruns, registers=registers, freeze=number == 1,
+        plans.append(ChannelPlan(link, overruns=overruns, registers=registers, freeze=True,
                                  limits={rare[modulation]: limit_entry(0, 1)}))
     plan        = Case("trigger", trigger.__doc__, plans)
     steady      = tune_point_limits(plan, taps, 0.02, until=480)
@@ -477,11 +492,30 @@ def trigger(taps):
 
     def memory(result):
         words = register_words(result)
-        words += history_words(result, 0, last_symbols(result, 0, 16), last_samples(result, 0, 32))
-        exclude = freeze_exclusions(result, 1)
-        frozen  = result.model.channels[1].history.freeze_index
-        words += history_words(result, 1, range(frozen - 15, frozen + 1),
-                               range(2 * frozen - 24, 2 * frozen + 8), exclude)
+        for number in (0, 1):
+            words += freeze_words(result, number)
+        return words + event_log_words(result)
+
+    plan.memory = memory
+    return plan
+
+
+@case
+def burst(taps):
+    """QPSK on both channels with every point limit at 0, so that runs of
+    EVM_POINT symbols reach the BURST_LENGTH of 128; only BURST triggers."""
+    channels = [ChannelPlan(Link(QPSK, 600, 1201 + number, timing_phase=0.2 + 0.2 * number,
+                                 carrier_offset=1e-5, echoes=[(1.0, 0.02 + 0.01j)], snr_db=30.0),
+                            registers=gains(trigger=kb.BURST, burst_length=0x80),
+                            limits={point: limit_entry(0) for point in modulation_points(QPSK)})
+                for number in (0, 1)]
+    plan = Case("burst", burst.__doc__, channels)
+
+    def memory(result):
+        words = register_words(result)
+        for number in (0, 1):
+            words += history_words(result, number, last_symbols(result, number, 8),
+                                   last_samples(result, number, 16))
         return words + event_log_words(result)
 
     plan.memory = memory
@@ -521,12 +555,13 @@ def ppm(taps):
 
 @case
 def spacing(taps):
-    """Channel 0 64-QAM at spacings of 5 then 6 cycles with its sampling phase
-    on a sample boundary, channel 1 256-QAM at random spacing of 4 or more."""
+    """Channel 0 64-QAM at spacings of 5, 6 and then 9 cycles with its sampling
+    phase on a sample boundary, so that its stuffed symbols come at each
+    spacing, channel 1 256-QAM at random spacing of 4 or more."""
     symbols  = 1500
     channels = [ChannelPlan(Link(QAM64, symbols, 701, timing_phase=0.0, carrier_offset=2e-5,
                                  echoes=[(1.0, 0.02 + 0.01j)], snr_db=34.0),
-                            gaps=segment_spacing([(symbols, 5), (symbols, 6)]), registers=gains()),
+                            gaps=segment_spacing([(1000, 5), (1000, 6), (1000, 9)]), registers=gains()),
                 ChannelPlan(workload_link(702, symbols=symbols),
                             gaps=random_spacing(2 * symbols, 703), registers=gains())]
     plan        = Case("spacing", spacing.__doc__, channels)

@@ -873,7 +873,7 @@ module kingbird_tb;
       end else if (request.address < 16'h8000) begin
         limit = WAIT_EVENT_LOG;
       end else if (int'(request.address[13:11]) == MEMORY_TAPS) begin
-        limit = 5 + (56 + 8 * taps) / 20;
+        limit = 5 + (64 + 8 * taps) / 20;
       end else begin
         limit = WAIT_MEMORY;
       end
@@ -1671,6 +1671,25 @@ module kingbird_tb;
       end
     endtask
 
+    // Memories power up undefined, yet a word reads the same twice. These are
+    // the first accesses of each memory after power-up.
+    static task check_first_reads();
+      batch_clear();
+      for (int memory = -1; memory < 14; memory++) begin
+        for (int k = 0; k < 2; k++) begin
+          batch_add(1'b0, (memory < 0) ? log_address(37) : memory_address(memory / 7, memory % 7, 37), 32'h0);
+        end
+      end
+      batch_run();
+      batch_expect_okay("first reads after power-up");
+      for (int k = 0; k < batch_count; k += 2) begin
+        if (batch_data[k] !== batch_data[k + 1]) begin
+          fail($sformatf("%s reads %h and then %h, first reads after power-up", address_name(batch_address[k]),
+                         batch_data[k], batch_data[k + 1]));
+        end
+      end
+    endtask
+
     // One read at the start, middle and end of every bank of a channel.
     static task read_channel_banks(input int channel, input string what);
       int limit;
@@ -1715,10 +1734,13 @@ module kingbird_tb;
       end
     endtask
 
+    // Every register keeps its value while the others are written, so the
+    // fields are first set to values other than their resets.
     static task check_register_fields(input int channel);
       logic [7:0]  offsets [9];
       logic [31:0] masks   [9];
       logic [31:0] saved   [9];
+      logic [31:0] start   [9];
       string       label;
       offsets[0] = CH_TIMING_GAIN;  masks[0] = 32'h0000_0F0F;
       offsets[1] = CH_CARRIER_GAIN; masks[1] = 32'h0000_0F0F;
@@ -1732,12 +1754,23 @@ module kingbird_tb;
       for (int k = 0; k < 9; k++) begin
         label = $sformatf("ch%0d register %h", channel, offsets[k]);
         read_value(channel_register(channel, offsets[k]), saved[k], label);
+        start[k] = (k == 8) ? 32'h0000_0036 : (~saved[k] & masks[k] & 32'h0000_A5A5) | (saved[k] & 32'h0000_5A5A);
+        write_check(channel_register(channel, offsets[k]), start[k], label);
+      end
+      for (int k = 0; k < 9; k++) begin
+        label = $sformatf("ch%0d register %h", channel, offsets[k]);
+        read_check(channel_register(channel, offsets[k]), start[k], {label, " while others are written"});
         write_check(channel_register(channel, offsets[k]), (k == 8) ? 32'hFFFF_FFFE : 32'hFFFF_FFFF, label);
         read_check(channel_register(channel, offsets[k]), masks[k], {label, " written with ones"});
         write_check(channel_register(channel, offsets[k]), 32'h0, label);
         read_check(channel_register(channel, offsets[k]), 32'h0, {label, " written with zeros"});
+        write_check(channel_register(channel, offsets[k]), start[k], label);
+        read_check(channel_register(channel, offsets[k]), start[k], {label, " restored"});
+      end
+      for (int k = 0; k < 9; k++) begin
+        label = $sformatf("ch%0d register %h", channel, offsets[k]);
+        read_check(channel_register(channel, offsets[k]), start[k], {label, " after the others"});
         write_check(channel_register(channel, offsets[k]), saved[k], label);
-        read_check(channel_register(channel, offsets[k]), saved[k], {label, " restored"});
       end
 
       // HISTORY reads back clamped to at least 4; bit 16 is a strobe
@@ -1785,12 +1818,14 @@ module kingbird_tb;
       ahb_request_t request;
       ahb_result_t  result;
       logic [15:0]  unmapped [18];
+      logic [31:0]  data;
       longint       id [4];
       ahb_result_t  results [4];
 
       write_check(REG_SCRATCH, 32'h1357_9BDF, "SCRATCH");
 
-      // unmapped addresses answer ERROR, reads and writes
+      // Unmapped addresses answer ERROR, reads and writes. Each follows an
+      // OKAY transfer, so that no response is left over from the one before.
       unmapped[0]  = 16'h0014;
       unmapped[1]  = 16'h00FC;
       unmapped[2]  = 16'h0138;
@@ -1810,7 +1845,9 @@ module kingbird_tb;
       unmapped[16] = 16'hB7FC;
       unmapped[17] = 16'hB800;
       for (int k = 0; k < 18; k++) begin
+        read_check(REG_SCRATCH, 32'h1357_9BDF, "SCRATCH before an unmapped read");
         expect_error(word_request(1'b0, unmapped[k], 32'h0), "read of an unmapped address");
+        read_value(memory_address(k % 2, MEMORY_TAPS, k), data, "tap store before an unmapped write");
         expect_error(word_request(1'b1, unmapped[k], 32'hDEAD_BEEF), "write of an unmapped address");
       end
 
@@ -2112,6 +2149,10 @@ module kingbird_tb;
 
     static task test_ahb_access();
       int taps;
+
+      note("first reads of every memory after power-up");
+      watchdog_set("first reads", 400000.0);
+      check_first_reads();
 
       note("register defaults and fields");
       watchdog_set("registers", 400000.0);
@@ -2482,6 +2523,66 @@ module kingbird_tb;
       read_check(bystander, 32'h0B57_A4D0, "memory outside the test after bist mode");
     endtask
 
+    // A test stopped by tap_rst_n during its first element, up (w0), has
+    // cleared the words from address 0 up to some word and left every later
+    // word as it was. It is stopped at two points, because a wrong address
+    // order can still give a run from 0 where the stop falls on an aligned
+    // boundary.
+    static task bist_interrupted(input int segment, input int memory);
+      logic [8:0]  control;
+      logic [31:0] mask;
+      int          limit;
+      int          cleared;
+      int          reported;
+      real         stop_cycles;
+      string       what;
+      limit = (memory < 0) ? 512 : memory_words(memory);
+      mask  = (memory < 0) ? 32'hFFFF_FFFF : memory_mask(memory);
+      what  = $sformatf("MBIST of %s stopped by tap_rst_n", (memory < 0) ? "the event log"
+                        : $sformatf("ch%0d %s", segment, memory_label(memory)));
+      for (int round = 0; round < 2; round++) begin
+        watchdog_set(what, 1000.0 * real'(limit) + 100000.0);
+        batch_clear();
+        for (int word = 0; word < limit; word++) begin
+          batch_add(1'b1, (memory < 0) ? log_address(word) : memory_address(segment, memory, word),
+                    32'h9C00_0000 | 32'(word + 1));
+        end
+        batch_run();
+        batch_expect_okay("fill before a stopped BIST");
+        control = {(memory < 0) ? 7'h01 : 7'(1 << memory), 1'b1, 1'b0};
+        ijtag_set_sibs(3'b001 << segment);
+        tdr_write(segment, control);
+        wait_bist_enable(1'b1);
+        tdr_write(segment, control | 9'h1);
+        stop_cycles = 12.0 + real'(limit) * ((round == 0) ? 0.37 : 0.61);
+        wait_until(update_time + stop_cycles * clk_period_ns);
+        pulse_tap_rst_n(TAP_RESET_MIN_NS);
+        wait_bist_enable(1'b0);
+        batch_clear();
+        for (int word = 0; word < limit; word++) begin
+          batch_add(1'b0, (memory < 0) ? log_address(word) : memory_address(segment, memory, word), 32'h0);
+        end
+        batch_run();
+        batch_expect_okay("reads after a stopped BIST");
+        cleared = 0;
+        while (cleared < limit && batch_data[cleared] === 32'h0) begin
+          cleared++;
+        end
+        if (cleared == 0 || cleared == limit) begin
+          fail($sformatf("%s: %0d of %0d words cleared, the stop was not in the first element", what, cleared, limit));
+        end
+        reported = 0;
+        for (int word = cleared; word < limit; word++) begin
+          if (batch_data[word] !== ((32'h9C00_0000 | 32'(word + 1)) & mask) && reported < 4) begin
+            fail($sformatf("%s: words 0 to %0d are cleared, then word %0d reads %h", what, cleared - 1, word,
+                           batch_data[word]));
+            reported++;
+          end
+        end
+        note($sformatf("%s: words 0 to %0d cleared", what, cleared - 1));
+      end
+    endtask
+
     // tap_rst_n in mid-test clears the network and stops the test without done.
     static task bist_tap_reset();
       logic [31:0] value;
@@ -2511,6 +2612,9 @@ module kingbird_tb;
       run_bist_segment(1, 7'h7F);
       run_bist_segment(2, 7'h01);
       bist_tap_reset();
+      bist_interrupted(0, MEMORY_RAW1);
+      bist_interrupted(1, MEMORY_TAPS);
+      bist_interrupted(2, -1);
       ijtag_expect_length(3, "after the BIST runs");
       read_check(REG_STATUS, 32'h0, "global STATUS after BIST");
     endtask
@@ -2941,7 +3045,7 @@ module kingbird_tb;
         "workload":    return "workload";
         "idle":        return "idle";
         "partial":     return "partial";
-        "trigger":     return "trigger";
+        "trigger":     return "burst,trigger";
         "reset":       return "reset";
         "tck_stopped": return "tck_stopped";
         "ahb_access":  return "ahb_access";
