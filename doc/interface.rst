@@ -629,12 +629,15 @@ rst_n clears the whole clk domain. trig_valid is low from the start of the
 reset, the sample inputs are ignored, and every register, counter and unit
 state returns to its reset value, with the initial equalizer taps. EVENT_COUNT
 and LOG_POINTER return to 0. The memories, the test data registers and the
-SIBs keep their contents. The first clk cycle after the reset sees every clock
-gate closed and BIST disabled, whatever the sample inputs and the test data
-registers show. STATUS[0] then stays 0 until the bist_mode bits have been seen
-all low, and follows them from then on within four clk cycles, so a host that
-left bist_mode set through rst_n writes it 0 and then 1. A running BIST test stops, its done and fail fields clear, and a
-start bit that is still set must be written 0 and then 1 to begin a new test.
+SIBs keep their contents. Every clock gate is open during the reset, so that
+each flip-flop sees its reset in simulation as in silicon, and closes at the
+first clk edge after it unless its unit has work. BIST stays disabled whatever
+the sample inputs and the test data registers show. STATUS[0] stays 0 until
+the bist_mode bits have been seen all low, and follows them from then on
+within four clk cycles, so a host that left bist_mode set through rst_n writes
+it 0 and then 1. A running BIST test stops, its done and fail fields clear,
+and a start bit that is still set must be written 0 and then 1 to begin a new
+test.
 Host transfers behave as section 8.2 gives.
 
 hresetn clears the AHB slave alone. hreadyout is high and hresp OKAY during
