@@ -37,7 +37,7 @@ Figures below come from commit b236edb unless a row says otherwise.
 | Hold at slow and fast | met at sign-off | -0.516 / -0.221 ns placed, not yet repaired | `make place` |
 | Outline | 3:2, 62% at RTL freeze | 2,820 x 1,880 um, 59.0% placed | `scripts/check_floorplan.py` |
 | Early sign-off (sdc, constrained, exceptions) | pass in every mode | SIGNOFF PARTIAL, all four checks pass | `make early` |
-| Mutants | 85% of 30, 70% of 20 control | 76.7% and 65% (first run) | `make mutants` |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 85% (17 of 20) | `make mutants`, commit 057947f |
 | Insertion delay, skew | at most 3.0 ns, 0.6 ns | not built | |
 | Idle, partial-load power | at most 15%, 55% of full load | not measured | |
 | Static IR drop at 1.25 x full load | at most 2% a rail | not measured | |
