@@ -8,7 +8,7 @@ SIGNOFF := signoff run signoff/kingbird.toml
 
 include flow/flow.mk
 
-.PHONY: cases check-cases check-table unit model-tests bench mutants ci signoff
+.PHONY: cases check-cases check-table unit model-tests bench mutants coverage ci signoff
 
 # ------------------------------------------------------------------------------
 #  Reference model and vectors
@@ -49,6 +49,9 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
 
 signoff:
 	$(SIGNOFF)

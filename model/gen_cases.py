@@ -554,6 +554,31 @@ def ppm(taps):
 
 
 @case
+def loops(taps):
+    """Channel 0 16-QAM with a carrier offset of 0.001 cycles a symbol, so that
+    the carrier NCO turns through every phase; channel 1 QPSK overdriven to
+    clipping with both loops' gains at 0, so that the interpolator, derotator
+    and loop filters saturate both ways."""
+    channels = [ChannelPlan(Link(QAM16, 1200, 1301, timing_phase=0.3, carrier_offset=1e-3,
+                                 echoes=[(1.0, 0.02 + 0.01j)], snr_db=30.0), registers=gains()),
+                ChannelPlan(Link(QPSK, 600, 1302, timing_phase=0.3, carrier_offset=1e-3, gain=3.0,
+                                 echoes=[(1.0, 0.02 + 0.01j)], snr_db=30.0), adapt=False,
+                            registers=gains(timing=(0, 0), carrier_gain=(0, 0), trigger=kb.MAGNITUDE,
+                                            mag_limit=0x7F00))]
+    plan        = Case("loops", loops.__doc__, channels)
+    plan.steady = tune_point_limits(plan, taps, 0.03, numbers=(0,))
+
+    def memory(result):
+        words = register_words(result)
+        words += history_words(result, 0, last_symbols(result, 0, 16), last_samples(result, 0, 32))
+        words += history_words(result, 1, last_symbols(result, 1, 64), last_samples(result, 1, 64))
+        return words + event_log_words(result)
+
+    plan.memory = memory
+    return plan
+
+
+@case
 def spacing(taps):
     """Channel 0 64-QAM at spacings of 5, 6 and then 9 cycles with its sampling
     phase on a sample boundary, so that its stuffed symbols come at each

@@ -43,6 +43,7 @@ step mbist_fault    bash tests/mbist_fault/run.sh
 # sign-off of the sources
 step bench       make bench
 step mutants     make mutants
+step coverage    make coverage
 
 # flow at full size
 step synth           make synth

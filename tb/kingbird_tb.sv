@@ -385,6 +385,7 @@ module kingbird_tb;
   logic ijtag_se_drive;
   logic ijtag_ue_drive;
   logic ijtag_si_drive;
+  logic test_mode_drive;
   event pins_changed;
 
   // ==========================================================================
@@ -2091,6 +2092,88 @@ module kingbird_tb;
       check_restored_taps(0, taps);
     endtask
 
+    // History banks of a channel, every word, in memory order
+    static task read_history(input int channel, input string what, output logic [31:0] words [$]);
+      batch_clear();
+      for (int memory = MEMORY_RAW0; memory <= MEMORY_MEASURE; memory++) begin
+        for (int word = 0; word < memory_words(memory); word++) begin
+          batch_add(1'b0, memory_address(channel, memory, word), 32'h0);
+        end
+      end
+      batch_run();
+      batch_expect_okay(what);
+      words.delete();
+      for (int k = 0; k < batch_count; k++) begin
+        words.push_back(batch_data[k]);
+      end
+    endtask
+
+    // Channel 0 is rearmed with a long post-trigger length and its samples are
+    // played again. An arm rise soon after its first event, while the freeze
+    // is filling, must hold the history as it stands with STATUS[0] at 1.
+    static task check_freeze_held();
+      logic [31:0] status;
+      logic [31:0] held [$];
+      logic [31:0] later [$];
+      logic        error;
+      int          reported;
+      note("arm rise while a freeze is filling");
+      watchdog_set("freeze held at an arm rise", stream_ns() * 2.0 + 3000000.0);
+      if (!control_value[0][5]) begin
+        fail($sformatf("case %s leaves freeze disabled on ch0", case_name));
+        return;
+      end
+      write_check(channel_register(0, CH_HISTORY), 32'h0001_01F4, "ch0 HISTORY rearm");
+      read_value(channel_register(0, CH_STATUS), status, "ch0 STATUS after rearm");
+      if (status[0]) begin
+        fail("ch0 STATUS frozen is 1 after a rearm");
+      end
+      match_mode[0]    = MATCH_FREE;
+      match_mode[1]    = MATCH_NONE;
+      free_deadline[0] = -1;
+      free_seen[0]     = 1'b0;
+      free_count[0]    = 0;
+      start_streams(sample_total[0], 0);
+      wait (free_count[0] > 0 || !stream_on[0]);
+      if (free_count[0] == 0) begin
+        fail("ch0 raised no event in the second pass");
+        return;
+      end
+      ahb_write(channel_register(0, CH_CONTROL), control_value[0] & ~32'h1, error);
+      free_deadline[0] = cycle;
+      if (error) begin
+        fail("ch0 disarm got ERROR");
+      end
+      repeat (LATENCY_LIMIT + 8) @(posedge clk);
+      free_deadline[0] = -1;
+      free_seen[0]     = 1'b0;
+      ahb_write(channel_register(0, CH_CONTROL), control_value[0], error);
+      if (error) begin
+        fail("ch0 rearm by CONTROL got ERROR");
+      end
+      read_value(channel_register(0, CH_STATUS), status, "ch0 STATUS after the arm rise");
+      if (!status[0]) begin
+        fail("ch0 STATUS frozen is 0 after an arm rise while its freeze was filling");
+      end
+      read_history(0, "ch0 history after the arm rise", held);
+      wait_streams();
+      drain();
+      read_history(0, "ch0 history after the stream", later);
+      reported = 0;
+      for (int k = 0; k < held.size(); k++) begin
+        if (later[k] !== held[k] && reported < 6) begin
+          fail($sformatf("%s changed from %h to %h after the freeze was held", address_name(batch_address[k]),
+                         held[k], later[k]));
+          reported++;
+        end
+      end
+      read_value(channel_register(0, CH_STATUS), status, "ch0 STATUS after the stream");
+      if (!status[0]) begin
+        fail("ch0 STATUS frozen fell after the stream");
+      end
+      note($sformatf("%0d events in the second pass", free_count[0]));
+    endtask
+
     // Events whose samples were offered in one cycle on both channels leave
     // channel 0 first and channel 1 in the next cycle.
     static task test_trigger();
@@ -2132,6 +2215,7 @@ module kingbird_tb;
       if (pairs == 0) begin
         fail($sformatf("case %s has no events of both channels in one cycle", case_name));
       end
+      check_freeze_held();
     endtask
 
     static task test_plain();
@@ -2701,7 +2785,8 @@ module kingbird_tb;
       #(3.0);
     endtask
 
-    // rst_n at its minimum length, asserted in each clk cycle of a write or read.
+    // rst_n at its minimum length, asserted in each clk cycle of a write or read
+    // from its issue, so the first offsets fall before its address phase.
     static task reset_sweep(input bit write, input int offsets);
       longint      id;
       ahb_result_t result;
@@ -2728,8 +2813,7 @@ module kingbird_tb;
         write_check(probe, probe_value, "sweep probe");
         @(posedge hclk);
         #(1.0);
-        id = ahb_issue(word_request(write, target, new_value));
-        @(posedge hclk);
+        id       = ahb_issue(word_request(write, target, new_value));
         launched = $realtime;
         wait_clk_offset(launched, offset);
         asserted = $realtime;
@@ -2918,6 +3002,71 @@ module kingbird_tb;
       end
     endtask
 
+    // In test mode tck is replaced by clk and the IJTAG network is deselected,
+    // so activity at its ports leaves the SIBs and test data registers as they
+    // were, and rst_n acts without its synchronizer. scan_out follows the
+    // chains of a stitched netlist, so the monitor is off meanwhile.
+    static task check_test_mode();
+      logic [31:0] value;
+      logic [8:0]  control;
+      control = 9'h0A8;
+      note("test mode");
+      ijtag_set_sibs(3'b001);
+      tdr_write(0, control);
+      @(negedge clk);
+      monitor_on      = 1'b0;
+      test_mode_drive = 1'b1;
+      -> pins_changed;
+      repeat (4) @(posedge clk);
+      for (int k = 0; k < 48; k++) begin
+        @(negedge clk);
+        ijtag_sel_drive = 1'b1;
+        ijtag_ce_drive  = k[3];
+        ijtag_se_drive  = 1'b1;
+        ijtag_ue_drive  = k[2];
+        ijtag_si_drive  = k[0];
+        -> pins_changed;
+        if (k == 8) begin
+          rst_n_drive = 1'b0;
+          -> pins_changed;
+        end
+        if (k == 24) begin
+          rst_n_drive = 1'b1;
+          -> pins_changed;
+        end
+        @(posedge clk);
+        #(1.0);
+        if (ijtag_so !== 1'b0) begin
+          fail($sformatf("ijtag_so is %b in test mode", ijtag_so));
+        end
+        if (k > 8 && k <= 24 && trig_valid !== 1'b0) begin
+          fail("trig_valid is not low during rst_n in test mode");
+        end
+      end
+      @(negedge clk);
+      ijtag_sel_drive = 1'b0;
+      ijtag_ce_drive  = 1'b0;
+      ijtag_se_drive  = 1'b0;
+      ijtag_ue_drive  = 1'b0;
+      ijtag_si_drive  = 1'b0;
+      -> pins_changed;
+      repeat (2) @(posedge clk);
+      @(negedge clk);
+      test_mode_drive = 1'b0;
+      -> pins_changed;
+      pulse_rst_n(RST_MIN_NS);
+      wait_reset_seen();
+      monitor_on = 1'b1;
+      tdr_read(0, value);
+      if (value[8:0] !== control) begin
+        fail($sformatf("channel 0 test data register holds %h after test mode, %h before", value[8:0], control));
+      end
+      read_check(REG_ID, ID_VALUE, "ID after test mode");
+      tdr_write(0, 9'h0);
+      ijtag_set_sibs(3'b000);
+      ijtag_expect_length(3, "after test mode");
+    endtask
+
     static task test_reset();
       logic [31:0] tap_value;
       int          third;
@@ -2930,8 +3079,8 @@ module kingbird_tb;
 
       note("rst_n in each cycle of a write and a read");
       watchdog_set("rst_n sweep", 400000.0);
-      reset_sweep(1'b1, 36);
-      reset_sweep(1'b0, 36);
+      reset_sweep(1'b1, 39);
+      reset_sweep(1'b0, 39);
 
       note("hresetn in each cycle of a write");
       watchdog_set("hresetn sweep", 400000.0);
@@ -3034,6 +3183,9 @@ module kingbird_tb;
       end
       check_after_clk_reset("all resets");
       ijtag_expect_length(3, "after all resets");
+
+      watchdog_set("test mode", 200000.0);
+      check_test_mode();
     endtask
 
     // ==========================================================================
@@ -3049,8 +3201,8 @@ module kingbird_tb;
         "reset":       return "reset";
         "tck_stopped": return "tck_stopped";
         "ahb_access":  return "ahb_access";
-      "drain":       return "drain";
-        "ppm":         return "ppm";
+        "drain":       return "drain";
+        "ppm":         return "ppm,loops";
         "ahb_wait":    return "ahb_wait";
         "spacing":     return "spacing";
         default:       return "";
@@ -3071,6 +3223,7 @@ module kingbird_tb;
     ijtag_se  = ijtag_se_drive;
     ijtag_ue  = ijtag_ue_drive;
     ijtag_si  = ijtag_si_drive;
+    test_mode = test_mode_drive;
   end
 
   initial begin : watchdog
@@ -3324,6 +3477,7 @@ module kingbird_tb;
     ijtag_se_drive  = 1'b0;
     ijtag_ue_drive  = 1'b0;
     ijtag_si_drive  = 1'b0;
+    test_mode_drive = 1'b0;
     test_mode       = 1'b0;
     scan_en         = 1'b0;
     scan_in         = 16'h0;
