@@ -62,3 +62,50 @@ signoff:
 
 ci:
 	bash scripts/ci.sh
+
+# ------------------------------------------------------------------------------
+#  Project checks beside the sign-off command
+# ------------------------------------------------------------------------------
+
+.PHONY: four-state scan-shift clock-tree-check power-ratios project-checks
+
+SIMULATE      := bash tools/simulate.sh
+OPENROAD      ?= openroad
+CHECK_MODES   := func shift bist
+CHECK_CORNERS := slow typ fast
+
+# Latest stage with a clock tree: a routed DEF, else a database before
+# routing, which keeps the trunk's layers.
+CLOCK_TREE_DB ?= $(firstword $(wildcard $(RESULTS)/final.def $(RESULTS)/5_2_route.def \
+                   $(RESULTS)/5_1_global_route.odb $(RESULTS)/4_cts.odb $(RESULTS)/4_1_cts.odb \
+                   $(RESULTS)/4_1_tree.odb $(RESULTS)/4_cts.def) $(RESULTS)/4_cts.def)
+
+# RTL, then the synthesized and final netlists where they exist
+four-state:
+	@status=0; \
+	for design in rtl $(wildcard $(RESULTS)/1_synth.v $(RESULTS)/final.def); do \
+	    SIMULATE="$(SIMULATE)" OPENROAD="$(OPENROAD)" bash tests/four_state/run.sh $$design || status=1; \
+	done; \
+	exit $$status
+
+scan-shift:
+	SIMULATE="$(SIMULATE)" OPENROAD="$(OPENROAD)" bash tests/scan_shift/run.sh
+
+clock-tree-check:
+	@mkdir -p build/clock_tree
+	@echo "clock tree: $(CLOCK_TREE_DB), limits 3.0 ns insertion and 0.6 ns skew"
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	    for corner in $(CHECK_CORNERS); do \
+	        log=build/clock_tree/$$mode.$$corner.log; \
+	        CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_MODE=$$mode CLOCK_TREE_CORNER=$$corner \
+	            $(LAYOUT_RUN) scripts/clock_tree_check.tcl > $$log 2>&1 || status=1; \
+	        grep -h -E "^clock tree: [a-z]+ |^clock tree check:" $$log || { echo "clock tree: $$mode $$corner did not run; see $$log"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
+
+power-ratios:
+	python3 scripts/power_ratios.py
+
+project-checks: four-state scan-shift clock-tree-check power-ratios
