@@ -14,3 +14,7 @@ SYNTH_RUN   := $(SYNTH) tools/synth.tcl
 
 # A layout stage is one OpenROAD Tcl script, run to its end.
 LAYOUT_RUN  := $(PLACE_ROUTE) -exit
+
+# Pictures of a layout come from OpenROAD, which draws without a display.
+DRAW        := openroad
+DRAW_RUN    := QT_QPA_PLATFORM=offscreen $(DRAW) -no_init -exit
