@@ -1,28 +1,14 @@
 # ==============================================================================
 #  3_place.tcl
-#  Global and detailed placement with timing repair
+#  Electrical and timing repair, detailed placement
 # ==============================================================================
 
 source flow/libraries.tcl
 source flow/region_groups.tcl
 
-read_db $env(RESULTS)/2_floorplan.odb
+read_db $env(RESULTS)/3_2_scan.odb
 read_sdc constraints/func.sdc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-
-# ------------------------------------------------------------------------------
-#  Global placement
-# ------------------------------------------------------------------------------
-
-# The plan's 62% is taken over the core less macros and keep-outs; the
-# placer's density counts the same area, with room left for the tree and
-# repair cells.
-set place_density 0.68
-
-global_placement -timing_driven -density $place_density
-
-write_db  $env(RESULTS)/3_1_global_place.odb
-write_def $env(RESULTS)/3_1_global_place.def
 
 # ------------------------------------------------------------------------------
 #  Electrical repair

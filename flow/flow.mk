@@ -1,6 +1,6 @@
 # ==============================================================================
 #  flow.mk
-#  Rules from synthesis through placement
+#  Rules from synthesis to the final layout
 # ==============================================================================
 
 include tools/flow.mk
@@ -13,11 +13,17 @@ LOGS        := $(RESULTS)/logs
 
 export RESULTS
 
-.PHONY: synth floorplan place early check-floorplan
+.PHONY: synth floorplan global-place scan place cts global-route route final picture early check-floorplan
 
-synth:     $(RESULTS)/1_synth.v
-floorplan: $(RESULTS)/2_floorplan.def
-place:     $(RESULTS)/3_place.def
+synth:        $(RESULTS)/1_synth.v
+floorplan:    $(RESULTS)/2_floorplan.def
+global-place: $(RESULTS)/3_1_global_place.def
+scan:         $(RESULTS)/3_2_scan.def
+place:        $(RESULTS)/3_place.def
+cts:          $(RESULTS)/4_cts.def
+global-route: $(RESULTS)/5_1_global_route.def
+route:        $(RESULTS)/5_2_route.def
+final:        $(RESULTS)/final.gds
 
 # ------------------------------------------------------------------------------
 #  Synthesis
@@ -38,13 +44,74 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/1_synth.v flow/2_floorplan.tcl flow/libra
 	$(LAYOUT_RUN) flow/2_floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
 
 # ------------------------------------------------------------------------------
-#  Placement
+#  Placement and scan
 # ------------------------------------------------------------------------------
 
-$(RESULTS)/3_place.def: $(RESULTS)/2_floorplan.def flow/3_place.tcl flow/region_groups.tcl flow/report_timing.tcl
+$(RESULTS)/3_1_global_place.def: $(RESULTS)/2_floorplan.def flow/3_1_global_place.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/3_1_global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1 || (tail -20 $(LOGS)/3_1_global_place.log; exit 1)
+
+$(RESULTS)/3_2_scan.def: $(RESULTS)/3_1_global_place.def flow/3_2_scan.tcl flow/scan_stitch.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/3_2_scan.tcl > $(LOGS)/3_2_scan.log 2>&1 || (tail -20 $(LOGS)/3_2_scan.log; exit 1)
+	grep "scan stitch:" $(LOGS)/3_2_scan.log | tail -1
+
+$(RESULTS)/3_place.def: $(RESULTS)/3_2_scan.def flow/3_place.tcl flow/region_groups.tcl flow/report_timing.tcl
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/3_place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
 	head -8 $(RESULTS)/reports/3_place_timing.rpt
+
+# ------------------------------------------------------------------------------
+#  Clock tree and repair
+# ------------------------------------------------------------------------------
+
+$(RESULTS)/4_1_cts.def: $(RESULTS)/3_place.def flow/4_1_cts.tcl flow/clock_trunk.tcl flow/clock_taps.tcl \
+                        flow/hold_delays.tcl flow/region_groups.tcl flow/report_timing.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/4_1_cts.tcl > $(LOGS)/4_1_cts.log 2>&1 || (tail -20 $(LOGS)/4_1_cts.log; exit 1)
+	head -4 $(RESULTS)/reports/4_1_cts_timing.rpt
+
+$(RESULTS)/4_2_shift.def: $(RESULTS)/4_1_cts.def flow/4_2_shift.tcl flow/mode_repair.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/4_2_shift.tcl > $(LOGS)/4_2_shift.log 2>&1 || (tail -20 $(LOGS)/4_2_shift.log; exit 1)
+	head -4 $(RESULTS)/reports/4_2_shift_timing.rpt
+
+$(RESULTS)/4_3_bist.def: $(RESULTS)/4_2_shift.def flow/4_3_bist.tcl flow/mode_repair.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/4_3_bist.tcl > $(LOGS)/4_3_bist.log 2>&1 || (tail -20 $(LOGS)/4_3_bist.log; exit 1)
+	head -4 $(RESULTS)/reports/4_3_bist_timing.rpt
+
+$(RESULTS)/4_cts.def: $(RESULTS)/4_3_bist.def flow/4_cts.tcl flow/mode_repair.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/4_cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+	head -4 $(RESULTS)/reports/4_cts_timing.rpt
+
+# ------------------------------------------------------------------------------
+#  Routing and the final layout
+# ------------------------------------------------------------------------------
+
+$(RESULTS)/5_1_global_route.def: $(RESULTS)/4_cts.def flow/5_1_global_route.tcl flow/region_groups.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/5_1_global_route.tcl > $(LOGS)/5_1_global_route.log 2>&1 || (tail -20 $(LOGS)/5_1_global_route.log; exit 1)
+	head -8 $(RESULTS)/reports/5_1_global_route_timing.rpt
+
+$(RESULTS)/5_2_route.def: $(RESULTS)/5_1_global_route.def flow/5_2_route.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/5_2_route.tcl > $(LOGS)/5_2_route.log 2>&1 || (tail -20 $(LOGS)/5_2_route.log; exit 1)
+
+$(RESULTS)/final.gds: $(RESULTS)/5_2_route.def flow/6_final.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/6_final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+
+# ------------------------------------------------------------------------------
+#  Picture
+# ------------------------------------------------------------------------------
+
+PICTURE_DEF ?= $(RESULTS)/final.def
+PICTURE     ?= $(RESULTS)/layout.png
+
+picture: $(PICTURE_DEF) flow/picture.tcl
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) $(DRAW_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -20 $(LOGS)/picture.log; exit 1)
 
 # ------------------------------------------------------------------------------
 #  Checks
