@@ -51,6 +51,9 @@ step floorplan       make floorplan
 step place           make place
 step early           make early
 step check_floorplan make check-floorplan
+step cts             make cts
+step scan_shift      make scan-shift
+step four_state      make four-state
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
