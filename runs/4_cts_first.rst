@@ -7,7 +7,7 @@
 4. Scan chains, clock tree and the first global route
 =====================================================
 
-The design at EQ_TAPS = 10 (working tree on commit a5d00a6) was stitched,
+The design at EQ_TAPS = 10 (the scripts of commit 867e9d8) was stitched,
 given its clock tree and repaired in the three modes by ``make cts``, and
 routed globally by ``make global-route``. Slack is read on estimated wires
 with the SDC's derates and uncertainties; the clocks are propagated.

@@ -7,9 +7,9 @@ stage,commit,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,cells
 3_place EQ_TAPS=10 repair taken back,before 6ca20a0,-1.197,-20.085,-0.221,0.098,,,152658
 3_place EQ_TAPS=10,6ca20a0,0.263,0.000,-0.221,0.098,,2259890,152058
 3_place EQ_TAPS=10 slew limit and margin,b236edb,0.367,0.000,-0.221,0.098,,2254632,152575
-3_place EQ_TAPS=10 scan stitched and cells joined where they stand,after a5d00a6,0.326,0.000,-0.230,,,2254889,152290
-4_1_cts EQ_TAPS=10 trunk and tree func repair,after a5d00a6,0.248,0.000,0.014,,,,156899
-4_2_shift EQ_TAPS=10 shift repair,after a5d00a6,-0.818,-25.119,0.100,,,,
-4_3_bist EQ_TAPS=10 bist repair,after a5d00a6,0.141,0.000,0.100,,,,
-4_cts EQ_TAPS=10 func repair after test modes,after a5d00a6,0.180,0.000,0.100,,,2518971,163364
-5_1_global_route EQ_TAPS=10 failed with 36143 gcell edges short,after a5d00a6,,,,,,,
+3_place EQ_TAPS=10 scan stitched and cells joined where they stand,867e9d8,0.326,0.000,-0.230,,,2254889,152290
+4_1_cts EQ_TAPS=10 trunk and tree func repair,867e9d8,0.248,0.000,0.014,,,,156899
+4_2_shift EQ_TAPS=10 shift repair,867e9d8,-0.818,-25.119,0.100,,,,
+4_3_bist EQ_TAPS=10 bist repair,867e9d8,0.141,0.000,0.100,,,,
+4_cts EQ_TAPS=10 func repair after test modes,867e9d8,0.180,0.000,0.100,,,2518971,163364
+5_1_global_route EQ_TAPS=10 failed with 36143 gcell edges short,867e9d8,,,,,,,
