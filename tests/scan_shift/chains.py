@@ -3,7 +3,8 @@
 #  chains.py
 #  Scan chains traced through a netlist's SCD connections
 # ==============================================================================
-"""Traces each chain from scan_in[i] to scan_out[i] through the netlist,
+"""Traces each chain from scan_in[i] to scan_out[i] through the netlist, its
+test-mode input gate, buffers and inverters,
 compares it with the flow's chain order file where there is one, and writes
 the shift depth of each chain for the shift bench: from the order file where
 there is one, so that the bench judges the netlist against it, else from the
@@ -97,6 +98,8 @@ class Netlist:
                 found.append((name, "lockup", inversion))
             elif "u_scan_out_gate" in name and pin == "B":
                 found.append((name, "tail", inversion))
+            elif "u_scan_in_gate" in name and pin == "B":
+                found += self.scan_loads(self.pin(name, "X"), inversion, depth + 1)
             elif BUFFER.match(master) and pin == "A":
                 found += self.scan_loads(self.pin(name, "X"), inversion, depth + 1)
             elif INVERTER.match(master) and pin == "A":
@@ -198,10 +201,24 @@ def main():
     with open(args.depths, "w") as output:
         output.write("\n".join(lines) + "\n")
 
-    if faults:
-        print(f"scan chains: FAIL, {faults} of {CHAINS} chains broken or out of order")
+    # Every scan flip-flop is on a chain, but the register that retimes
+    # scan_en for the falling-edge registers, which steers the chains.
+    on_chains = set()
+    for chain in range(CHAINS):
+        on_chains.update(name for name, _ in trace(netlist, chain)[0])
+    off_chains = sorted(name for name, (master, _) in netlist.cells.items()
+                        if SCAN_FLOP.match(master) and name not in on_chains
+                        and not name.startswith("scan_en_retimed"))
+    scan_flops = sum(1 for master, _ in netlist.cells.values() if SCAN_FLOP.match(master))
+    print(f"scan chains: {scan_flops} scan flip-flops in the netlist, {len(off_chains)} on no chain")
+    if off_chains:
+        print(f"scan chains: on no chain: {', '.join(off_chains[:5])}" + (" ..." if len(off_chains) > 5 else ""))
+
+    if faults or off_chains:
+        print(f"scan chains: FAIL, {faults} of {CHAINS} chains broken or out of order, "
+              f"{len(off_chains)} scan flip-flops on no chain")
         return 1
-    print(f"scan chains: {CHAINS} chains traced")
+    print(f"scan chains: {CHAINS} chains traced, every scan flip-flop on one")
     return 0
 
 

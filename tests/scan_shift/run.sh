@@ -91,7 +91,7 @@ if [ $shift_status -ne 0 ] || ! grep -q "^SCAN SHIFT PASS" "$log"; then
     exit 1
 fi
 if [ $trace_status -ne 0 ]; then
-    echo "scan shift $name: FAIL; the netlist's chains differ from the order file"
+    echo "scan shift $name: FAIL; a chain differs from the order file, or a scan flip-flop is on no chain"
     exit 1
 fi
 echo "scan shift $name: PASS"
