@@ -9,11 +9,12 @@ read_verilog $env(RESULTS)/1_synth.v
 link_design kingbird
 read_sdc constraints/func.sdc
 
-# The clock gates, test clock muxes and scan output gates are kit cells that
-# the RTL places. Repair must neither resize nor rebuild them, and stitching
-# rewires the scan output gates later.
+# The clock gates, test clock muxes, scan input and output gates and the
+# scan-enable gate of the falling-edge registers are kit cells that the RTL
+# places. Repair must neither resize nor rebuild them, and stitching wires
+# the scan gates later.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
-set_dont_touch [get_cells -hierarchical {*u_hclk_mux* *u_tck_mux* *u_scan_out_gate*}]
+set_dont_touch [get_cells -hierarchical {*u_hclk_mux* *u_tck_mux* *u_scan_out_gate* *u_scan_in_gate* u_scan_en_fall_gate}]
 
 source floorplan/floorplan.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1

@@ -16,10 +16,6 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-if {$mode eq "shift"} {
-    source flow/scan_enable_fall.tcl
-}
-
 # Setup repair takes out no buffers: in shift mode, at 40 ns, it took out
 # 8,000 slew and hold buffers, and the functional mode then missed by 1.9 ns.
 # repair_design is not run again here: after the tree it rebuilt the reset

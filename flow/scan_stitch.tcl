@@ -7,15 +7,19 @@
 # The flip-flops are cut into chains along a Hilbert curve over the die, so
 # that each chain covers one compact area. Within a chain the registers run by
 # clock tree: falling-edge tck registers first, then rising-edge tck, hclk and
-# clk registers, each part in curve order.
+# clk registers, each part in curve order. A chain never starts on a
+# falling-edge register, which would leave scan_in half a shift period: one
+# rising-edge tck register goes ahead of them, and gives them their data half
+# a period after its own edge.
 #
 # The scan output gates are dont_touch for repair, and are released only while
 # their B pins are rewired.
 #
 # A lockup latch (transparent while the launching clock is low) stands where a
 # chain passes from one rising-edge tree to another. From the falling-edge
-# registers to the rising-edge tck registers the half period already gives
-# that margin, and a latch clocked there would add a stage.
+# registers to the rising-edge tck registers, and from the leading rising-edge
+# tck register to the falling-edge ones, the half period already gives that
+# margin, and a latch clocked there would add a stage or race.
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
@@ -115,8 +119,23 @@ set step_y [expr {double([$die yMax]) / $grid}]
 
 set tree_cache [dict create]
 set flops      {}
+# The scan-enable register of the falling-edge registers steers the chains
+# and is on none: its scan data input takes scan_en like its data input, so
+# that it follows scan_en in every mode.
+set scan_en_fall_reg ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    if {[string match "scan_en_retimed*" [$inst getName]]} {
+        lappend scan_en_fall_reg $inst
+    }
+}
+if {[llength $scan_en_fall_reg] != 1} {
+    error "scan stitch: [llength $scan_en_fall_reg] scan-enable registers for the falling-edge registers"
+}
+[$scan_en_fall_reg findITerm SCD] disconnect
+[$scan_en_fall_reg findITerm SCD] connect [[$block findBTerm scan_en] getNet]
+
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] || $inst eq $scan_en_fall_reg} {
         continue
     }
     set clock_net [[$inst findITerm CLK] getNet]
@@ -167,6 +186,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
+    # a rising-edge tck register at the head, ahead of the falling-edge ones
+    if {[lindex $ordered 0 1] eq "tck_fall"} {
+        set head_index [lsearch -index 1 -exact $ordered tck]
+        if {$head_index < 0} {
+            error "scan stitch: chain $chain has falling-edge registers and no rising-edge tck register to lead them"
+        }
+        set ordered [linsert [lreplace $ordered $head_index $head_index] 0 [lindex $ordered $head_index]]
+    }
+
     # no synchronizer's first stage at the tail
     set tail_index [expr {[llength $ordered] - 1}]
     set tail_tree  [lindex $ordered end 1]
@@ -185,14 +213,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend ordered $entry
     }
 
-    # stitch
-    set previous_net  [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # stitch, from the test-mode gate of scan_in
+    set head_gate [$block findInst "g_scan_in\[$chain\].u_scan_in_gate"]
+    if {$head_gate eq "NULL"} {
+        error "scan stitch: no scan input gate for chain $chain"
+    }
+    set previous_net [[$head_gate findITerm X] getNet]
+    if {$previous_net eq "NULL"} {
+        set previous_net [odb::dbNet_create $block "scan_head_$chain"]
+        $head_gate setDoNotTouch 0
+        [$head_gate findITerm X] connect $previous_net
+        $head_gate setDoNotTouch 1
+    }
     set previous_inst ""
     set previous_tree ""
     set position 0
     foreach entry $ordered {
         lassign $entry inst tree
-        if {$previous_inst ne "" && $tree ne $previous_tree && $previous_tree ne "tck_fall"} {
+        if {$previous_inst ne "" && $tree ne $previous_tree && $previous_tree ne "tck_fall" && $tree ne "${previous_tree}_fall"} {
             set name  "scan_lockup_${chain}_$latches"
             set latch [odb::dbInst_create $block $latch_master $name]
             set box   [$previous_inst getBBox]
@@ -254,5 +292,38 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts [format "scan stitch: chain %2d  %4d flip-flops  tail %s" $chain $position [[lindex $ordered end 0] getName]]
 }
 close $order_file
+
+# ------------------------------------------------------------------------------
+#  Scan enable of the falling-edge registers
+# ------------------------------------------------------------------------------
+
+# The falling-edge registers take scan_en from its rising-edge register,
+# through the test-mode gate, so that in shift mode they have half a period
+# from a clock edge rather than the port's budget.
+set fall_gate [$block findInst u_scan_en_fall_gate]
+if {$fall_gate eq "NULL"} {
+    error "scan stitch: no scan-enable gate for the falling-edge registers"
+}
+set fall_net [[$fall_gate findITerm X] getNet]
+if {$fall_net eq "NULL"} {
+    set fall_net [odb::dbNet_create $block scan_en_fall]
+    $fall_gate setDoNotTouch 0
+    [$fall_gate findITerm X] connect $fall_net
+    $fall_gate setDoNotTouch 1
+}
+set falling 0
+foreach entry $flops {
+    lassign $entry index inst tree
+    if {$tree eq "tck_fall"} {
+        set enable [$inst findITerm SCE]
+        $enable disconnect
+        $enable connect $fall_net
+        incr falling
+    }
+}
+if {!$falling} {
+    error "scan stitch: no falling-edge register found"
+}
+puts "scan stitch: $falling falling-edge registers take the retimed scan enable"
 
 puts "scan stitch: $total flip-flops in $chains chains, $latches lockup latches"

@@ -402,8 +402,46 @@ module kingbird #(
   );
 
   // ==========================================================================
-  // Scan outputs
+  // Scan inputs, scan enable of the falling-edge registers, scan outputs
   // ==========================================================================
+
+  // Each chain starts at a gate that passes scan_in only in test mode, so the
+  // scan inputs reach no register in func and bist, as the scan outputs are
+  // held low there. The gates' outputs are left open here and wired to the
+  // first register of each chain when the chains are stitched.
+  logic [15:0] scan_head;
+
+  for (genvar chain = 0; chain < 16; chain++) begin : g_scan_in
+    (* keep *)
+    sg13g2_and2_1 u_scan_in_gate (
+      .A (test_mode),
+      .B (scan_in[chain]),
+      .X (scan_head[chain])
+    );
+  end
+
+  // The IJTAG update registers capture on the falling edge, half a shift
+  // period after the rising edge that scan_en is timed against. They take
+  // scan_en from a rising-edge register instead, which gives them a whole half
+  // period from a clock edge. In each shift cycle that register holds the
+  // value that the rising-edge registers sampled at the cycle's rising edge,
+  // so both kinds shift and capture in the same cycles. The register steers
+  // the chains and is on none; test_mode holds its output low in func and
+  // bist. The gate's output is wired to the falling-edge registers' scan
+  // enables when the chains are stitched.
+  logic scan_en_retimed;
+  logic scan_en_fall;
+
+  always_ff @(posedge clk) begin
+    scan_en_retimed <= scan_en;
+  end
+
+  (* keep *)
+  sg13g2_and2_1 u_scan_en_fall_gate (
+    .A (test_mode),
+    .B (scan_en_retimed),
+    .X (scan_en_fall)
+  );
 
   // Chain tails are tied low here and rewired when the chains are stitched.
   assign scan_tail = 16'h0000;
