@@ -10,6 +10,12 @@ read_db $env(RESULTS)/3_2_scan.odb
 read_sdc constraints/func.sdc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
+# The channel and port-band regions have done their work once the cells are
+# placed globally. Kept closed, they pushed the buffers of every later repair
+# out to the free east strip, up to 2 mm from their loads, which overflowed
+# global routing; without them each new cell is legalized beside its net.
+lift_regions
+
 # ------------------------------------------------------------------------------
 #  Electrical repair
 # ------------------------------------------------------------------------------

@@ -75,7 +75,7 @@ set stages [expr {int(ceil($path_length / $trunk_step))}]
 #  Buffers
 # ------------------------------------------------------------------------------
 
-# Trunk cells stand in channel 0's region, which is closed to cells of no group.
+# Trunk cells join channel 0's group where its region still stands.
 set trunk_group [$block findGroup u_ch0]
 
 set clock_net [[$block findBTerm clk] getNet]
@@ -90,7 +90,9 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
     set width  [$trunk_master getWidth]
     $buffer setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    $trunk_group addInst $buffer
+    if {$trunk_group ne "NULL"} {
+        $trunk_group addInst $buffer
+    }
     [$buffer findITerm A] connect $previous
     set previous [odb::dbNet_create $block ${name}_net]
     $previous setSigType CLOCK
@@ -133,6 +135,60 @@ foreach channel {u_ch0 u_ch1} side {-1 1} {
         set x [expr {$x + $gate_pitch}]
     }
     puts "clock trunk: [llength $gates] unit gates of $channel beside the root"
+}
+
+# ------------------------------------------------------------------------------
+#  Test clock muxes
+# ------------------------------------------------------------------------------
+
+# Each test clock mux stands at the median of the registers that it clocks,
+# so that its tree is short and its clk input can be tapped from the clk tree
+# near the root. By its pins it stood up to 1,250 um from its far registers,
+# and those came 0.6 ns after the clk registers in shift mode.
+proc clocked_sinks {net} {
+    set sinks   {}
+    set pending [list $net]
+    set seen    [dict create]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master] \
+                    || [string match sg13g2_slgcp* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                lappend sinks $inst
+            }
+        }
+    }
+    return $sinks
+}
+
+foreach mux {u_hclk_mux.u_cell u_tck_mux.u_cell} {
+    set inst  [$block findInst $mux]
+    set sinks [clocked_sinks [[$inst findITerm X] getNet]]
+    if {![llength $sinks]} {
+        error "clock trunk: $mux clocks nothing"
+    }
+    set xs [lsort -integer [lmap sink $sinks {[$sink getBBox] xMin}]]
+    set ys [lsort -integer [lmap sink $sinks {[$sink getBBox] yMin}]]
+    set middle [expr {[llength $sinks] / 2}]
+    $inst setLocation [lindex $xs $middle] [lindex $ys $middle]
+    puts [format "clock trunk: %s at the median of its %d registers, %.1f %.1f" \
+        $mux [llength $sinks] [expr {[lindex $xs $middle] / double($dbu)}] [expr {[lindex $ys $middle] / double($dbu)}]]
 }
 
 # ------------------------------------------------------------------------------
