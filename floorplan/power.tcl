@@ -75,12 +75,16 @@ add_pdn_stripe -grid core -layer TopMetal1 -extend_to_boundary \
     -offset  [expr {$tap_first - $tap_offset - $core_left}]
 
 # North-south straps in pairs laid like the spines, a quarter of the tap pitch
-# apart and midway between them, so that none overlaps a spine.
+# apart and midway between them, so that none overlaps a spine. The pattern
+# starts at the west edge of the core: begun beside the first spine, it left
+# the westmost SRAMs without a VSS strap above them, and their VSS pins
+# unconnected.
+set strap_first [expr {fmod($tap_first + $strap_pitch / 2.0 - $tap_offset - $core_left, $strap_pitch)}]
 add_pdn_stripe -grid core -layer TopMetal1 \
     -width   $strap_width \
     -spacing [expr {2.0 * $tap_offset - $strap_width}] \
     -pitch   $strap_pitch \
-    -offset  [expr {$tap_first + $strap_pitch / 2.0 - $tap_offset - $core_left}]
+    -offset  $strap_first
 
 # Rails join the Metal5 straps above them by short vias only, since a via
 # along the whole rail would wall off Metal2 to Metal4.
