@@ -5,7 +5,7 @@
 
 source flow/libraries.tcl
 
-read_db $env(RESULTS)/5_2_route.odb
+read_db $env(RESULTS)/5_3_repair.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
@@ -29,9 +29,11 @@ write_db      $env(RESULTS)/final.odb
 write_def     $env(RESULTS)/final.def
 write_verilog $env(RESULTS)/final.v
 
+# The SRAMs' bit-cell edge, corner and tap cells are empty in the kit's GDS.
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams    $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 write_gds -tech $platform/sg13g2.lyt \
+    -allow_empty {RM_IHPSG13_1P_BITKIT_16x2_.*} \
     -cells [list $platform/gds/sg13g2_stdcell.gds \
                  $srams/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
                  $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \

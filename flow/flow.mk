@@ -13,7 +13,7 @@ LOGS        := $(RESULTS)/logs
 
 export RESULTS
 
-.PHONY: synth floorplan global-place scan place cts global-route route final picture early check-floorplan
+.PHONY: synth floorplan global-place scan place cts global-route route repair final picture early check-floorplan
 
 synth:        $(RESULTS)/1_synth.v
 floorplan:    $(RESULTS)/2_floorplan.def
@@ -23,6 +23,7 @@ place:        $(RESULTS)/3_place.def
 cts:          $(RESULTS)/4_cts.def
 global-route: $(RESULTS)/5_1_global_route.def
 route:        $(RESULTS)/5_2_route.def
+repair:       $(RESULTS)/5_3_repair.def
 final:        $(RESULTS)/final.gds
 
 # ------------------------------------------------------------------------------
@@ -99,7 +100,11 @@ $(RESULTS)/5_2_route.def: $(RESULTS)/5_1_global_route.def flow/5_2_route.tcl
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/5_2_route.tcl > $(LOGS)/5_2_route.log 2>&1 || (tail -20 $(LOGS)/5_2_route.log; exit 1)
 
-$(RESULTS)/final.gds: $(RESULTS)/5_2_route.def flow/6_final.tcl
+$(RESULTS)/5_3_repair.def: $(RESULTS)/5_2_route.def flow/5_3_repair.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/5_3_repair.tcl > $(LOGS)/5_3_repair.log 2>&1 || (tail -20 $(LOGS)/5_3_repair.log; exit 1)
+
+$(RESULTS)/final.gds: $(RESULTS)/5_3_repair.def flow/6_final.tcl
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/6_final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
 

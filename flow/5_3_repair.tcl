@@ -1,0 +1,39 @@
+# ==============================================================================
+#  5_3_repair.tcl
+#  Timing repair on the extracted routed design
+# ==============================================================================
+
+source flow/libraries.tcl
+
+read_db $env(RESULTS)/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+set_thread_count 8
+
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set reports  $env(RESULTS)/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+#  Repair
+# ------------------------------------------------------------------------------
+
+# Fill cells give their sites back to the new and resized cells, and are laid
+# again after. Each round routes its changes, extracts again and is undone if
+# it lost.
+remove_fillers
+
+repair_routed_timing \
+    -setup_margin 0.05 \
+    -hold_margin  0.05 \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args   [list -output_drc $reports/5_3_repair_drc.rpt]
+
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_placement -verbose
+
+write_db  $env(RESULTS)/5_3_repair.odb
+write_def $env(RESULTS)/5_3_repair.def
