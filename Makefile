@@ -67,7 +67,7 @@ ci:
 #  Project checks beside the sign-off command
 # ------------------------------------------------------------------------------
 
-.PHONY: four-state scan-shift clock-tree-check power-ratios project-checks
+.PHONY: four-state scan-shift mbist-netlist clock-tree-check power-ratios project-checks
 
 SIMULATE      := bash tools/simulate.sh
 OPENROAD      ?= openroad
@@ -91,6 +91,9 @@ four-state:
 scan-shift:
 	SIMULATE="$(SIMULATE)" OPENROAD="$(OPENROAD)" bash tests/scan_shift/run.sh
 
+mbist-netlist:
+	SIMULATE="$(SIMULATE)" OPENROAD="$(OPENROAD)" bash tests/mbist_netlist/run.sh
+
 clock-tree-check:
 	@mkdir -p build/clock_tree
 	@echo "clock tree: $(CLOCK_TREE_DB), limits 3.0 ns insertion and 0.6 ns skew"
@@ -106,6 +109,6 @@ clock-tree-check:
 	exit $$status
 
 power-ratios:
-	python3 scripts/power_ratios.py
+	python3 scripts/power_ratios.py --results $(RESULTS)
 
-project-checks: four-state scan-shift clock-tree-check power-ratios
+project-checks: four-state scan-shift mbist-netlist clock-tree-check power-ratios
