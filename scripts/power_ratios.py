@@ -39,11 +39,11 @@ def find_figure(report, name):
     return power.get("figures", {}).get(name)
 
 
-def run_power(config, out_dir, name, workload, reuse):
+def run_power(config, out_dir, name, workload, reuse, results):
     out = out_dir / name
     if not reuse:
         command = ["signoff", "run", str(config), "--only", "power", "-j", "4",
-                   "-D", f"workload={workload}", "--out", str(out)]
+                   "-D", f"workload={workload}", "-D", f"results={results}", "--out", str(out)]
         print("power ratios: " + " ".join(command))
         with open(out_dir / f"{name}.log", "w") as log:
             subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
@@ -99,17 +99,19 @@ def main():
     parser.add_argument("--config", type=Path, default=Path("signoff/kingbird.toml"))
     parser.add_argument("--out", type=Path, default=Path("build/power_ratios"))
     parser.add_argument("--reuse", action="store_true", help="read the last three runs again")
+    parser.add_argument("--results", default="build/kingbird", help="the flow's results folder")
     args = parser.parse_args()
 
     config = tomllib.loads(args.config.read_text())
-    layout = config.get("files", {}).get("def")
+    layout = config.get("files", {}).get("def", "").replace("$results", args.results)
     if not layout or not Path(layout).exists():
         fail(f"no final layout yet: {layout or 'files.def'} does not exist")
     if config.get("power", {}).get("workload") != "$workload" or "workload" not in config.get("vars", {}):
         fail(f"{args.config} does not choose [power] workload by the [vars] entry workload")
 
     args.out.mkdir(parents=True, exist_ok=True)
-    results = {name: run_power(args.config, args.out, name, workload, args.reuse) for name, workload in RUNS.items()}
+    results = {name: run_power(args.config, args.out, name, workload, args.reuse, args.results)
+               for name, workload in RUNS.items()}
 
     full = results["full"][0]
     if full <= 0.0:
