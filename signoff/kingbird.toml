@@ -7,9 +7,9 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/kingbird/1_synth.v"
-def   = "build/kingbird/final.def"
-gds   = "build/kingbird/final.gds"
+synth = "$results/1_synth.v"
+def   = "$results/final.def"
+gds   = "$results/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -26,6 +26,11 @@ sdc  = ["constraints/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["constraints/bist.sdc"]
+
+# The release leaves the kit's extra DRC rules out at this size, and with
+# them a run on this die takes over an hour; sign-off runs as the release.
+[decks]
+extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Memories
@@ -49,6 +54,72 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, reset tied high) stand where a scan chain passes from one clock tree to another, as the specification's test section requires; they are transparent on the low phase of the tree they leave"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the AHB-Lite slave accepts and ignores hburst, hprot and hmastlock and serves a burst as single transfers; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, which both get OKAY with no access (interface specification, AHB-Lite responses)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Test mode bypasses the reset synchronizers and runs every register on clk.
+[[crossing]]
+scheme = "static"
+from   = ["rst_n", "tap_rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester holds every reset steady while it shifts and captures, so the resets act as static controls"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.stage1", "u_rst_sync.stage2"]
+modes  = ["func", "bist"]
+reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer of the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["tap_rst_n"]
+to     = ["u_tap_rst_sync.stage1", "u_tap_rst_sync.stage2"]
+modes  = ["func", "bist"]
+reason = "tap_rst_n is asserted asynchronously and released through the two-stage reset synchronizer of the tck domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb.state", "u_ahb.bridge_req"]
+modes  = ["func", "bist"]
+reason = "hresetn is asserted asynchronously and released synchronously to hclk by the system, as AHB-Lite requires, so it resets the AHB slave directly; its recovery and removal are bounded in the constraints"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.bridge_req", "u_bridge.bridge_ack", "u_rst_sync.stage2"]
+modes  = ["func", "bist"]
+reason = "four-phase handshake between the AHB slave (hclk) and the bridge (clk), and the clk domain's reset state into hclk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ijtag.g_segment[*].data_update", "u_ch0.u_mbist.done", "u_ch0.u_mbist.fail", "u_ch0.u_mbist.fail_address", "u_ch0.u_mbist.fail_memory", "u_ch1.u_mbist.done", "u_ch1.u_mbist.fail", "u_ch1.u_mbist.fail_address", "u_ch1.u_mbist.fail_memory", "u_log_mbist.done", "u_log_mbist.fail", "u_log_mbist.fail_address", "u_log_mbist.fail_memory"]
+modes  = ["func", "bist"]
+reason = "MBIST start, mode and select bits (tck to clk) and MBIST status (clk to tck), each bit through a two-stage synchronizer; the start bit is taken only after it was seen low, the select and mode bits are steady before start rises, and the status is steady once done is set, before the network reads it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.bridge_addr", "u_ahb.bridge_wdata", "u_ahb.bridge_we"]
+modes  = ["func", "bist"]
+reason = "request payload of the four-phase handshake: the AHB slave holds it from before the request rises until the acknowledge falls, and the bridge reads it only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.bridge_rdata", "u_bridge.bridge_error"]
+modes  = ["func", "bist"]
+reason = "response payload of the four-phase handshake: the bridge holds it from before the acknowledge rises until the request falls, and the AHB slave reads it only behind the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
 # Coverage
@@ -83,10 +154,30 @@ reason = "each channel's measured symbols are at least four cycles apart, so the
 # Power
 # ----------------------------------------------------------------------------
 
-# The bench run whose activity gives power; the power ratio script sets it
-# to the idle and partial-load runs in turn.
+# The bench run whose activity gives power, which the power ratio script sets
+# to the idle and partial-load runs in turn, and the flow's results folder.
 [vars]
 workload = "test=workload"
+results  = "build/kingbird"
 
 [power]
 workload = "$workload"
+
+# Each power run of the bench prints the window of its steady state: full
+# load after lock, idle after the drain, partial load after lock on channel 0.
+# Outside it lie reset, configuration and the memory reads that check a run.
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"
+
+# The six taps of each rail on TopMetal1 (specification, power grid): three on
+# the south edge and three on the north edge at x = W/6, W/2 and 5W/6 of the
+# 2,820 um die, VDD 20 um west and VSS 20 um east of each, at the middle of
+# the 10 um pin on the spine's end.
+sources.VDD = [
+    ["TopMetal1",  450.0,    5.0], ["TopMetal1", 1390.0,    5.0], ["TopMetal1", 2330.0,    5.0],
+    ["TopMetal1",  450.0, 1875.0], ["TopMetal1", 1390.0, 1875.0], ["TopMetal1", 2330.0, 1875.0],
+]
+sources.VSS = [
+    ["TopMetal1",  490.0,    5.0], ["TopMetal1", 1430.0,    5.0], ["TopMetal1", 2370.0,    5.0],
+    ["TopMetal1",  490.0, 1875.0], ["TopMetal1", 1430.0, 1875.0], ["TopMetal1", 2370.0, 1875.0],
+]
