@@ -141,8 +141,8 @@ testbench are named by their plusargs (``test=reset`` and so on).
 2. Findings from verification
 =============================
 
-The top-level testbench and the first placement found the faults below in
-the design as built. Each is fixed at its cause.
+The top-level testbench, the first placement and the first routed layout
+found the faults below in the design as built. Each is fixed at its cause.
 
 .. list-table:: Verification findings
    :header-rows: 1
@@ -178,6 +178,30 @@ the design as built. Each is fixed at its cause.
      - Each memory wrapper registers its host inputs beside the macro, one
        clk cycle more a host access; the stated wait states include it.
      - placed timing (runs/3_place_slew.rst); ``test=ahb_wait``
+   * - V-4
+     - Timing-driven placement sized 547 scan flip-flops up to a larger
+       drive, and the stitch left them on no chain. The shift simulation
+       traced only the chains as written and passed.
+     - high
+     - The stitch takes scan flip-flops of every drive, and the chain check
+       fails on any scan flip-flop that no chain reaches.
+     - ``make scan-shift`` (runs/5_route_first.rst)
+   * - V-5
+     - In shift mode the falling-edge IJTAG update registers take scan_en
+       and the first scan_in of their chain half a period after the edge
+       that the scan budget counts from, 0.82 ns short.
+     - medium
+     - A rising-edge register retimes scan_en for them, a rising-edge
+       register leads them in their chain, and scan_in passes a test-mode
+       gate.
+     - sign-off slack in shift mode; ``make scan-shift``
+   * - V-6
+     - The TopMetal1 straps began beside the first spine, so the westmost
+       history banks had no VSS strap above them and their VSS pins were
+       not connected to the grid.
+     - high
+     - The strap pattern starts at the west edge of the core.
+     - sign-off grid check (runs/5_route_first.rst)
 
 3. Checked and found sound
 ==========================

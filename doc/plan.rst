@@ -873,6 +873,25 @@ A 3:2 rectangle of 5.3 mm2 gives the first outline of 2,820 by 1,880 um.
 The outline is recomputed from the routed cell area of the first full pass and
 fixed at RTL freeze.
 
+The first full pass at EQ_TAPS = 10 routed 147,757 standard cells of
+2.229 mm2 (fill excluded), which is 58.3% of the 3.823 mm2 that the first
+outline leaves free of macros and keep-outs (``scripts/check_floorplan.py`` on
+the final DEF). The outline at RTL freeze is derived from that area below.
+
+================================================  ============================
+Item                                              Area
+================================================  ============================
+routed standard cells                             2.229 mm2
+free core at 62%                                  2.229 / 0.62 = 3.594 mm2
+macros with keep-outs inside the core             1.283 mm2
+core                                              4.878 mm2
+core margin                                       20.16 um on each side
+================================================  ============================
+
+A 3:2 die whose core, 20.16 um inside it, holds 4.878 mm2 is 2,755 by
+1,837 um. The outline is fixed at 2,760 by 1,840 um (5.08 mm2), where the
+routed cells of the first pass stand at 61.7%.
+
 7.2 Macro placement
 -------------------
 
@@ -889,6 +908,13 @@ and the ``trig_*`` pins. Macros keep R0, MX, MY or R180 orientation.
 Each macro has a keep-out of 30 um on its pin edge, which leaves room for the
 read registers and the hold delay cells of its 80 signal pins, and 10 um on its
 other edges. The channels between macros get soft placement blockages.
+
+Global placement holds each channel's cells to its half of the die, west of
+the event log, and each SRAM wrapper's registers to a band in front of the
+macro's pins. The regions are lifted once the cells are placed, so that the
+cells of repair and of the clock tree stand beside their nets. Kept closed,
+they pushed those cells into the free east strip, up to 2 mm from their
+loads, and global routing overflowed.
 
 7.3 Pins
 --------
@@ -923,9 +949,12 @@ corner in 2.8 to 4.0 ns, which is why the trunk uses large buffers on the upper
 metals.
 
 In shift mode the clk inputs of the test clock muxes are tapped from the tree
-at the mean arrival of the clk registers, so that capture paths between the clk,
-hclk and tck trees meet hold. hclk and tck have small trees of their own near
-their pins.
+so that the middle of the hclk and tck registers' arrivals meets the middle of
+the clk registers', so that capture paths between the clk, hclk and tck trees
+meet hold. The falling-edge tck registers count with their arrival less half a
+period, since the skew limit holds them too. hclk and tck have small trees of
+their own, each from its test clock mux, which stands at the median position
+of its registers.
 
 9. Power
 ========
@@ -960,12 +989,24 @@ operands, and missing samples close every gate of a channel but the input gate.
 10. Test
 ========
 
-Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1), in 16 chains balanced
-within 5%. Clock gates take scan_en on their test enable. In test mode, hclk and
-tck are replaced by clk and the reset synchronizers are bypassed. Chains do not
-cross between clock trees without a lockup latch (sg13g2_dllrq_1), and no chain
-ends on a synchronizer's first stage. The scan outputs are gated by test_mode
-and stay low in func and bist.
+Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1, or its larger drive
+where timing repair sized it up), in 16 chains balanced within 5%. Clock gates
+take scan_en on their test enable. In test mode, hclk and tck are replaced by
+clk and the reset synchronizers are bypassed. Chains do not cross between clock
+trees without a lockup latch (sg13g2_dllrq_1), and no chain ends on a
+synchronizer's first stage. Each chain starts at a gate that passes scan_in
+only in test mode (``g_scan_in[i].u_scan_in_gate``), and the scan outputs are
+gated the same way, so the scan ports reach no register in func and bist.
+
+The IJTAG update registers capture on the falling edge of tck, which is clk in
+test mode. scan_en is budgeted against the rising edge, half a shift period
+before they capture, so they take it from a rising-edge register
+(``scan_en_retimed``) through a test-mode gate (``u_scan_en_fall_gate``)
+instead of from the port. In each shift cycle that register holds the value
+that the rising-edge registers sampled at the cycle's rising edge, so both
+kinds shift and capture in the same cycles. It steers the chains and is on
+none. For the same reason no chain starts on a falling-edge register: a
+rising-edge tck register leads them.
 
 Memory BIST runs March C- at speed on each selected memory:
 {up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)},

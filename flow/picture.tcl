@@ -14,4 +14,5 @@ foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist R
 }
 read_def $env(PICTURE_DEF)
 
-save_image -width 900 $env(PICTURE)
+set width [expr {[info exists env(PICTURE_WIDTH)] ? $env(PICTURE_WIDTH) : 900}]
+save_image -width $width $env(PICTURE)
