@@ -67,7 +67,7 @@ ci:
 #  Project checks beside the sign-off command
 # ------------------------------------------------------------------------------
 
-.PHONY: four-state scan-shift mbist-netlist clock-tree-check power-ratios project-checks
+.PHONY: four-state scan-shift mbist-netlist equivalence clock-tree-check power-ratios project-checks
 
 SIMULATE      := bash tools/simulate.sh
 OPENROAD      ?= openroad
@@ -94,6 +94,10 @@ scan-shift:
 mbist-netlist:
 	SIMULATE="$(SIMULATE)" OPENROAD="$(OPENROAD)" bash tests/mbist_netlist/run.sh
 
+# the last netlist of the flow against the RTL
+equivalence:
+	OPENROAD="$(OPENROAD)" EQ_TAPS=$(EQ_TAPS) bash tools/equiv.sh $(RESULTS)/final.def
+
 clock-tree-check:
 	@mkdir -p build/clock_tree
 	@echo "clock tree: $(CLOCK_TREE_DB), limits 3.0 ns insertion and 0.6 ns skew"
@@ -111,4 +115,4 @@ clock-tree-check:
 power-ratios:
 	python3 scripts/power_ratios.py --results $(RESULTS)
 
-project-checks: four-state scan-shift mbist-netlist clock-tree-check power-ratios
+project-checks: four-state scan-shift mbist-netlist equivalence clock-tree-check power-ratios

@@ -52,8 +52,17 @@ step place           make place
 step early           make early
 step check_floorplan make check-floorplan
 step cts             make cts
+step global_route    make global-route
+step route           make route
+step repair          make repair
+step final           make final
+
+# project checks on the final netlist
 step scan_shift      make scan-shift
 step four_state      make four-state
+step mbist_netlist   make mbist-netlist
+step equivalence     make equivalence
+step clock_tree      make clock-tree-check
 
 for name in "${failures[@]}"; do
     echo "failed: $name"
