@@ -113,8 +113,8 @@ source flow/clock_taps.tcl
 source flow/hold_delays.tcl
 
 estimate_parasitics -placement
-repair_timing -setup -skip_size_down -skip_placing_again -repair_tns 100 -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1 -skip_placing_again
+repair_timing -setup -skip_size_down {*}$::repair_behind_tree -repair_tns 100 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1 {*}$::repair_behind_tree
 delay_hold_misses 0.1 3
 
 join_standing_cells

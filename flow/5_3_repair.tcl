@@ -21,15 +21,9 @@ file mkdir $reports
 # ------------------------------------------------------------------------------
 
 # Fill cells give their sites back to the new and resized cells, and are laid
-# again after. Each round routes its changes, extracts again and is undone if
-# it lost.
+# again after.
 remove_fillers
-
-repair_routed_timing \
-    -setup_margin 0.05 \
-    -hold_margin  0.05 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args   [list -output_drc $reports/5_3_repair_drc.rpt]
+source tools/routed_repair.tcl
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect

@@ -204,4 +204,4 @@ create_ndr -name clock_trunk \
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers Metal5-TopMetal1 [get_nets [lmap net $trunk_nets {$net getName}]]
+source tools/trunk_layers.tcl

@@ -39,7 +39,7 @@ $(RESULTS)/1_synth.v: design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
 #  Floorplan, scan swap and power grid
 # ------------------------------------------------------------------------------
 
-$(RESULTS)/2_floorplan.def: $(RESULTS)/1_synth.v flow/2_floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl \
+$(RESULTS)/2_floorplan.def: $(RESULTS)/1_synth.v flow/2_floorplan.tcl flow/libraries.tcl tools/layout_options.tcl flow/scan_swap.tcl \
                             floorplan/floorplan.tcl floorplan/power.tcl $(CONSTRAINTS)
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/2_floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
@@ -66,7 +66,7 @@ $(RESULTS)/3_place.def: $(RESULTS)/3_2_scan.def flow/3_place.tcl flow/region_gro
 #  Clock tree and repair
 # ------------------------------------------------------------------------------
 
-$(RESULTS)/4_1_cts.def: $(RESULTS)/3_place.def flow/4_1_cts.tcl flow/clock_trunk.tcl flow/clock_taps.tcl \
+$(RESULTS)/4_1_cts.def: $(RESULTS)/3_place.def flow/4_1_cts.tcl flow/clock_trunk.tcl tools/trunk_layers.tcl flow/clock_taps.tcl \
                         flow/hold_delays.tcl flow/region_groups.tcl flow/report_timing.tcl
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/4_1_cts.tcl > $(LOGS)/4_1_cts.log 2>&1 || (tail -20 $(LOGS)/4_1_cts.log; exit 1)
@@ -100,11 +100,11 @@ $(RESULTS)/5_2_route.def: $(RESULTS)/5_1_global_route.def flow/5_2_route.tcl
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/5_2_route.tcl > $(LOGS)/5_2_route.log 2>&1 || (tail -20 $(LOGS)/5_2_route.log; exit 1)
 
-$(RESULTS)/5_3_repair.def: $(RESULTS)/5_2_route.def flow/5_3_repair.tcl
+$(RESULTS)/5_3_repair.def: $(RESULTS)/5_2_route.def flow/5_3_repair.tcl tools/routed_repair.tcl
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/5_3_repair.tcl > $(LOGS)/5_3_repair.log 2>&1 || (tail -20 $(LOGS)/5_3_repair.log; exit 1)
 
-$(RESULTS)/final.gds: $(RESULTS)/5_3_repair.def flow/6_final.tcl
+$(RESULTS)/final.gds: $(RESULTS)/5_3_repair.def flow/6_final.tcl tools/write_gds.tcl tools/route_check.tcl
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/6_final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
 

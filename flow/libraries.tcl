@@ -31,3 +31,5 @@ foreach macro $macros {
 source $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 set_thread_count 4
+
+source tools/layout_options.tcl

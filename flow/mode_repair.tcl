@@ -21,8 +21,8 @@ read_sdc constraints/$mode.sdc
 # repair_design is not run again here: after the tree it rebuilt the reset
 # net as a chain of 144 buffers, 12.9 ns long.
 estimate_parasitics -placement
-repair_timing -setup -skip_size_down -skip_buffer_removal -skip_placing_again -repair_tns 100 -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1 -skip_placing_again
+repair_timing -setup -skip_size_down -skip_buffer_removal {*}$::repair_behind_tree -repair_tns 100 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1 {*}$::repair_behind_tree
 delay_hold_misses 0.1 3
 
 join_standing_cells
