@@ -100,7 +100,11 @@ if {[info exists env(CLOCK_TREE_SPEF)] && $env(CLOCK_TREE_SPEF) ne ""} {
 } elseif {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $cells/rcx_patterns.rules
-    set parasitics extracted
+    file mkdir build/clock_tree
+    set spef build/clock_tree/$mode.$corner.spef
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted, $spef"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"
