@@ -38,8 +38,8 @@ holds every shared unit in one piece.
 =====================
 
 Setup repair reached +0.55 ns by its own count, sizing 13,440 cells, mostly
-down, but timed in full it ended at -9.8 ns and was taken back whole
-(RSZ-9930). Repair without down-sizing (``-skip_size_down``) ends at +0.26 ns
+down, but timed in full it ended at -9.8 ns and was taken back whole.
+Repair without down-sizing (``-skip_size_down``) ends at +0.26 ns
 and stands.
 
 2.3 Earlier trial: SRAM read paths
