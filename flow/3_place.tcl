@@ -20,6 +20,27 @@ lift_regions
 #  Electrical repair
 # ------------------------------------------------------------------------------
 
+# Case analysis holds test_mode, scan_en and the BIST enable constant in
+# every mode, and repair takes a constant net as needing nothing: it left the
+# scan ports without port buffers, the first scan flip-flops behind 320 fF,
+# and the SRAMs' A_BIST_EN pins on inverters 1.8 mm away with 1.7 ns edges.
+# Ports are buffered and nets repaired with the cases lifted.
+set bist_enable_pin [get_pins -of_objects [get_cells -hierarchical -filter "full_name =~ u_regs*bist_enable*" *] \
+                         -filter "direction == output"]
+set case_pins [list [get_ports test_mode] [get_ports scan_en] $bist_enable_pin]
+foreach pin $case_pins {
+    unset_case_analysis $pin
+}
+
+# Every port meets the logic through a buffer of its own. The kit cells that
+# the RTL places on the scan ports and scan_en are dont_touch, which kept
+# their ports unbuffered, so they are released while the buffers go in.
+set port_cells [concat [get_cells -hierarchical {*u_scan_in_gate* *u_scan_out_gate* u_scan_en_fall_gate}] \
+                       [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]]
+unset_dont_touch $port_cells
+buffer_ports -inputs -outputs
+set_dont_touch $port_cells
+
 estimate_parasitics -placement
 
 # scan_en and the resets reach every flip-flop, so they get buffer trees here.
@@ -30,6 +51,9 @@ estimate_parasitics -placement
 # sign-off constraints keep the library's limits.
 set_max_transition 0.75 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
+foreach pin $case_pins {
+    set_case_analysis 0 $pin
+}
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
