@@ -873,24 +873,24 @@ A 3:2 rectangle of 5.3 mm2 gives the first outline of 2,820 by 1,880 um.
 The outline is recomputed from the routed cell area of the first full pass and
 fixed at RTL freeze.
 
-The first full pass at EQ_TAPS = 10 routed 147,757 standard cells of
-2.229 mm2 (fill excluded), which is 58.3% of the 3.823 mm2 that the first
+The first full pass at EQ_TAPS = 10 routed 148,792 standard cells of
+2.236 mm2 (fill excluded), which is 58.5% of the 3.823 mm2 that the first
 outline leaves free of macros and keep-outs (``scripts/check_floorplan.py`` on
 the final DEF). The outline at RTL freeze is derived from that area below.
 
 ================================================  ============================
 Item                                              Area
 ================================================  ============================
-routed standard cells                             2.229 mm2
-free core at 62%                                  2.229 / 0.62 = 3.594 mm2
+routed standard cells                             2.236 mm2
+free core at 62%                                  2.236 / 0.62 = 3.606 mm2
 macros with keep-outs inside the core             1.283 mm2
-core                                              4.878 mm2
+core                                              4.889 mm2
 core margin                                       20.16 um on each side
 ================================================  ============================
 
-A 3:2 die whose core, 20.16 um inside it, holds 4.878 mm2 is 2,755 by
-1,837 um. The outline is fixed at 2,760 by 1,840 um (5.08 mm2), where the
-routed cells of the first pass stand at 61.7%.
+A 3:2 die whose core, 20.16 um inside it, holds 4.889 mm2 is 2,758 by
+1,839 um. The outline is fixed at 2,760 by 1,840 um (5.08 mm2), where the
+routed cells of the first pass stand at 61.9%.
 
 7.2 Macro placement
 -------------------

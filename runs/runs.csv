@@ -13,3 +13,9 @@ stage,commit,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,cells
 4_3_bist EQ_TAPS=10 bist repair,867e9d8,0.141,0.000,0.100,,,,
 4_cts EQ_TAPS=10 func repair after test modes,867e9d8,0.180,0.000,0.100,,,2518971,163364
 5_1_global_route EQ_TAPS=10 failed with 36143 gcell edges short,867e9d8,,,,,,,
+5_1_global_route EQ_TAPS=10 regions lifted after global placement,4d13174,,,,0,,,
+3_place EQ_TAPS=10 final flow,fb0926e,0.325,0.000,-0.229,,,,145433
+4_cts EQ_TAPS=10 final flow,fb0926e,0.291,0.000,0.100,,,,147252
+5_1_global_route EQ_TAPS=10 final flow,fb0926e,-0.097,-0.818,-0.009,0,,,
+5_2_route EQ_TAPS=10 extracted,fb0926e,-0.389,-8.243,0.023,0,0,,
+6_final EQ_TAPS=10 after routed repair,fb0926e,0.367,0.000,0.091,0,0,2235608,148792

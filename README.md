@@ -12,46 +12,71 @@ AHB-Lite, and memory BIST through an IEEE 1687 network. The block is one flat
 level, `kingbird`, with 15 SRAM macros, so the flat timing script of a
 hierarchy does not apply.
 
-![Placed design, placement density](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-*Placement density of the design at EQ_TAPS = 10 (commit b236edb, `scripts/layout_image.tcl`): history banks along the north
-and south edges, tap stores and limit tables on the centre line, the event log
-and the shared units at the east end.*
+*The routed layout of the first full pass (flow of commit fb0926e, `make
+picture`): history banks along the north and south edges, tap stores and
+limit tables on the centre line, the event log and the shared units at the
+east end, TopMetal1 spines at the six supply taps.*
 
 ## Status
 
-**Not signed off.** The full RTL at full size passes its testbench, the
-mutant and coverage checks and the early sign-off. The design is placed on
-the designed floorplan, its scan chains are stitched and its clock tree is
-built and repaired in all three modes. Global routing still overflows
-([congestion map](runs/5_1_congestion.png), runs/4_cts_first.rst), so there
-is no routed layout, GDS or full sign-off yet, and the power, IR-drop and
-clock-tree targets are not met or not measured. Open items stand in
-[signoff/pending](signoff/pending). Each row names the commit of its figure.
+**Not signed off.** The first full pass has taken the full-size design
+(EQ_TAPS = 10) from RTL to a routed GDS with no router violation, and it
+meets setup and hold in all three modes at every corner, the clock-tree,
+power-ratio and electrical targets, and the crossings, equivalence, grid,
+placement and antenna checks of the full sign-off. The full sign-off run on
+the final layout had not reached DRC, LVS, the routing trace, power and IR
+drop when this record was written, so the design has no sign-off verdict
+yet, and the static drop at 1.25 times full load is not measured. The state
+of each check is in [runs/5_route_first.rst](runs/5_route_first.rst), and
+what is open stands in [signoff/pending](signoff/pending).
+
+**RTL freeze** is declared at commit 2b12190, the last RTL change (test-mode
+gates on the scan inputs and the retimed scan enable of the falling-edge
+registers). From here an RTL change needs a reason from a report, a review or
+a failing test. The outline is recomputed from the routed cell area and fixed
+at 2,760 x 1,840 um (doc/plan.rst, section 7.1); the layout of this pass
+still has the first outline of 2,820 x 1,880 um.
+
+Every figure below names the commit or run that made it. "Final layout" is
+the output of `make final` with the flow of commit fb0926e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 8.0 cycles a symbol | 8.000 | testbench `+test=workload` (f91878b) |
 | Trigger latency | at most 24 cycles | 21 (all runs) | testbench, every triggering run (f91878b) |
-| Testbench | all runs pass | 12 of 12, from zero, all-ones and random starts | `tests/bench/run.sh`, `make bench` (f91878b) |
-| Size | about 105,000 cells (bar 210,000) | 134,087 at EQ_TAPS = 10, 223,187 at 24 | synthesis at slow_1p08V_125C, runs/1_synth_size.rst (6ca20a0) |
-| Setup at slow_1p08V_125C, 5% OCV, 240 ps | met at sign-off | placed +0.367 ns, ideal clocks (b236edb); after the tree func +0.180 ns, shift -0.818 ns, bist +0.141 ns, estimated wires (867e9d8) | `make place`, `make cts`, runs/ |
-| Hold at slow and fast | met at sign-off | after the tree +0.269 ns slow, +0.100 ns fast in func; +0.100 ns fast in shift and bist (867e9d8) | `make cts` |
-| Outline | 3:2, 62% at RTL freeze | 2,820 x 1,880 um, 59.0% placed | `scripts/check_floorplan.py` (b236edb) |
-| Early sign-off (sdc, constrained, exceptions) | pass in every mode | SIGNOFF PARTIAL, all four checks pass | `make early` (b236edb) |
-| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 85% (17 of 20) | `make mutants`, commit 057947f |
-| Coverage | 90% of lines and branches | 100% and 100%, seven unreachable branches excluded with reasons | `make coverage`, commit f91878b |
-| Four-state after reset | no unknown control output | none on RTL, synthesized and clock-tree netlists | `make four-state`, commit d1f5cce |
-| Scan shift | every chain shifts | 16 chains of 842 to 843 flops, 4 lockup latches, clean on the clock-tree netlist | `make scan-shift` (867e9d8) |
-| Insertion delay, skew | at most 3.0 ns, 0.6 ns | slow corner, estimated wires: insertion 2.56 to 3.24 ns, skew 0.67 to 0.71 ns (over) | `make cts` (867e9d8), `make clock-tree-check` |
-| Idle, partial-load power | at most 15%, 55% of full load | not measured: needs a routed layout | `make power-ratios` |
-| Static IR drop at 1.25 x full load | at most 2% a rail | not measured: needs a routed layout | |
-| MBIST on the final netlist | passes | RTL only: passes through each segment | testbench `+test=mbist` (f91878b) |
+| Testbench | all runs pass | 12 of 12, from zero, all-ones and random starts | `make bench` (f91878b) |
+| Size | about 105,000 cells (bar 210,000) | 133,844 synthesized at EQ_TAPS = 10; 148,792 cells routed (fill excluded) | synthesis (2b12190), final layout |
+| Setup, 5% OCV, 240 ps | met in every mode and corner | worst +0.252 ns (func and bist, slow_1p08V_125C); shift +7.99 ns | sign-off `slack`, final layout |
+| Hold | met in every mode and corner | worst +0.053 ns (shift, fast_1p32V_m40C); func +0.084 ns | sign-off `slack`, final layout |
+| Router violations | none | 0, antennas 0 | `make final`, final layout |
+| Insertion delay, skew | at most 3.0 ns, 0.6 ns, every corner and mode | slow 2.845 / 0.359 ns, typ 1.824 / 0.243 ns, fast 1.249 / 0.187 ns, the same in all three modes | `make clock-tree-check`, final layout |
+| Full-load power | about 136 mW planned | 156.9 mW (steady state of `+test=workload`) | `make power-ratios`, final layout |
+| Idle power | at most 15% of full load, no SRAM enabled | 12.97 mW, 8.3% of full load; no SRAM enabled (0 of 15) | `make power-ratios`, final layout |
+| Partial-load power | at most 55% of full load | 65.33 mW, 41.6% of full load | `make power-ratios`, final layout |
+| Static IR drop | at most 2% a rail at 1.25 x full load (1.6% at full load) | not measured: the full sign-off had not reached its `ir` check | sign-off `ir`, final layout |
+| Outline | 3:2, 62% at RTL freeze | 2,820 x 1,880 um at 58.5%; fixed at 2,760 x 1,840 um (61.9%) | `scripts/check_floorplan.py`, final layout |
+| Scan | 16 chains within 5%, every flip-flop on one | 16 chains of 876 to 877 (14,022 flops, 4 lockup latches), all shift clean | `make scan-shift`, final layout |
+| MBIST on the final netlist | passes through each segment | passes in all three segments | `make mbist-netlist`, final layout |
+| Four-state after reset | no unknown control output | none on RTL, synthesized and final netlists | `make four-state`, final layout |
+| Equivalence of the final netlist | proved | proved in functional mode on clk, hclk and tck | `make equivalence`, final layout |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 85% (17 of 20) | `make mutants` (057947f) |
+| Coverage | 90% of lines and branches | 100% and 100%, seven unreachable branches excluded with reasons | `make coverage` (f91878b) |
+| Full sign-off | SIGNOFF PASS | no verdict yet; every check that reported passed (see runs/5_route_first.rst) | `signoff run signoff/kingbird.toml`, final layout |
 
 EQ_TAPS is 10, the value of its range nearest the planned size: each tap costs
 about 2,900 cells a channel (the 16 x 18 multiplier alone is about 10,300 um2,
 since the library has no full-adder cell), so even 10 taps leave the design
-about 28% above the planned 105,000 cells. No function was cut.
+about 27% above the planned 105,000 cells. No function was cut.
+
+The project checks stand beside the sign-off command and do not replace any
+of its checks: the clock-tree script measures insertion delay and skew over
+every clk sink, SRAM clock pins included, at each corner and mode, since the
+specification bounds both; the power-ratio script runs sign-off's power check
+on the bench's idle and partial-load runs; the scan, MBIST and four-state
+benches simulate the final netlist; and the equivalence check runs the
+team's equivalence tool on the final netlist in CI.
 
 ## Use
 
@@ -61,17 +86,18 @@ The test command is
 
 which runs, and counts, the model and vector checks, the unit tests, the
 sign-off of the sources (`signoff run signoff/kingbird.toml --only
-lock,design,bench`, the mutants and coverage), the flow at full size through
-the clock tree (as far as it goes, since global routing overflows), the early
-sign-off on the placed DEF, the floorplan check, and the scan-shift and
-four-state simulations. `.ci/run` installs what it needs and calls it. The
-clock-tree and power-ratio scripts (`make clock-tree-check`, `make
-power-ratios`) run outside CI: the first fails on the current tree and the
-second needs a routed layout.
+lock,design,bench`, the mutants and coverage), the whole flow at full size
+to the final layout and GDS, the early sign-off on the placed DEF, the
+floorplan check, and on the final netlist the scan-shift, four-state, MBIST,
+equivalence and clock-tree checks. `.ci/run` installs what it needs and
+calls it. The full sign-off (`make signoff`, about two hours on this machine)
+and the power ratios (`make power-ratios`, three sign-off power runs) run
+outside CI.
 
 Other targets: `make cases` (vectors from the model), `make unit`, `make bench`,
 `make synth`, `make floorplan`, `make place`, `make early`,
-`make check-floorplan`, `make cts`, `make global-route`, `make project-checks`,
+`make check-floorplan`, `make cts`, `make global-route`, `make route`,
+`make repair`, `make final`, `make picture`, `make project-checks`,
 `make signoff` (the full sign-off).
 
 The project needs the sign-off command `signoff` (its verdict SIGNOFF PASS is
@@ -89,7 +115,7 @@ synthesis, layout, simulation and equivalence tools named in
 | `model/` | bit-exact reference model, stimulus and vector generator |
 | `tb/`, `tests/` | top-level testbench, vectors in `tests/cases/`, unit and project tests |
 | `constraints/` | one SDC a mode: func, shift, bist |
-| `floorplan/`, `flow/` | floorplan, power grid, scan swap and placement scripts |
+| `floorplan/`, `flow/` | floorplan, power grid and the layout stages from synthesis output to GDS |
 | `tools/` | the tool layer: synthesis script, tool invocations, versions |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and records of the runs that decided something |
