@@ -18,3 +18,10 @@ LAYOUT_RUN  := $(PLACE_ROUTE) -exit
 # Pictures of a layout come from OpenROAD, which draws without a display.
 DRAW        := openroad
 DRAW_RUN    := QT_QPA_PLATFORM=offscreen $(DRAW) -no_init -exit
+
+# OpenROAD's rule checker, which sign-off's routing check runs, lists the nets
+# under its markers (scripts/route_markers.tcl).
+RULE_CHECK_RUN := openroad -no_splash -no_init -exit
+
+# The router routes listed nets of a routed DEF again.
+REROUTE_RUN := $(PLACE_ROUTE) -exit tools/reroute_nets.tcl
