@@ -13,7 +13,7 @@ LOGS        := $(RESULTS)/logs
 
 export RESULTS
 
-.PHONY: synth floorplan global-place scan place cts global-route route repair final picture early check-floorplan
+.PHONY: synth floorplan global-place scan place cts global-route route repair final picture early check-floorplan route-markers
 
 synth:        $(RESULTS)/1_synth.v
 floorplan:    $(RESULTS)/2_floorplan.def
@@ -121,6 +121,13 @@ picture: $(PICTURE_DEF) flow/picture.tcl
 # ------------------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------------------
+
+# Locates the nets under OpenROAD's rule-check markers on the final DEF, for an
+# engineering change; sign-off's routing check stays the verdict.
+route-markers: $(RESULTS)/final.def scripts/route_markers.tcl
+	mkdir -p $(LOGS)
+	MARKERS_DEF=$(RESULTS)/final.def MARKERS_OUT=$(RESULTS)/route_markers $(RULE_CHECK_RUN) scripts/route_markers.tcl > $(LOGS)/route_markers.log 2>&1 || (tail -20 $(LOGS)/route_markers.log; exit 1)
+	grep ROUTE_MARKERS $(LOGS)/route_markers.log
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/kingbird.toml --early $<

@@ -22,15 +22,17 @@ east end, TopMetal1 spines at the six supply taps.*
 ## Status
 
 **Not signed off.** The first full pass has taken the full-size design
-(EQ_TAPS = 10) from RTL to a routed GDS with no router violation, and it
-meets setup and hold in all three modes at every corner, the clock-tree,
-power-ratio and electrical targets, and the crossings, equivalence, grid,
-placement and antenna checks of the full sign-off. The full sign-off run on
-the final layout had not reached DRC, LVS, the routing trace, power and IR
-drop when this record was written, so the design has no sign-off verdict
-yet, and the static drop at 1.25 times full load is not measured. The state
-of each check is in [runs/5_route_first.rst](runs/5_route_first.rst), and
-what is open stands in [signoff/pending](signoff/pending).
+(EQ_TAPS = 10) from RTL to a routed GDS. It meets setup and hold in all
+three modes at every corner, the clock-tree, power-ratio and electrical
+targets, and 20 checks of the full sign-off passed on it in runs full3 and
+pre_eco, power among them (runs/6_signoff_first.rst). Open: sign-off's routing check runs OpenROAD's
+rule checker, which leaves 242 markers on 211 nets that the router's own
+check does not report (same-net spacing at short off-track jogs, and four
+slivers of patches); two attempts to clear them have not reached zero. DRC,
+LVS, IR drop (and so the drop at 1.25 times full load) and the netlist
+simulations of the full sign-off had not reported when the runs of this
+record ended, so the design has no sign-off verdict. What is open stands in
+[signoff/pending](signoff/pending).
 
 **RTL freeze** is declared at commit 2b12190, the last RTL change (test-mode
 gates on the scan inputs and the retimed scan enable of the falling-edge
@@ -50,7 +52,7 @@ the output of `make final` with the flow of commit fb0926e.
 | Size | about 105,000 cells (bar 210,000) | 133,844 synthesized at EQ_TAPS = 10; 148,792 cells routed (fill excluded) | synthesis (2b12190), final layout |
 | Setup, 5% OCV, 240 ps | met in every mode and corner | worst +0.252 ns (func and bist, slow_1p08V_125C); shift +7.99 ns | sign-off `slack`, final layout |
 | Hold | met in every mode and corner | worst +0.053 ns (shift, fast_1p32V_m40C); func +0.084 ns | sign-off `slack`, final layout |
-| Router violations | none | 0, antennas 0 | `make final`, final layout |
+| Router violations | none | 0 by the router's own check, antennas 0; OpenROAD's rule checker (sign-off's routing check) leaves 242 markers on 211 nets | `make final`; `make route-markers`, final layout |
 | Insertion delay, skew | at most 3.0 ns, 0.6 ns, every corner and mode | slow 2.845 / 0.359 ns, typ 1.824 / 0.243 ns, fast 1.249 / 0.187 ns, the same in all three modes | `make clock-tree-check`, final layout |
 | Full-load power | about 136 mW planned | 156.9 mW (steady state of `+test=workload`) | `make power-ratios`, final layout |
 | Idle power | at most 15% of full load, no SRAM enabled | 12.97 mW, 8.3% of full load; no SRAM enabled (0 of 15) | `make power-ratios`, final layout |
@@ -63,7 +65,7 @@ the output of `make final` with the flow of commit fb0926e.
 | Equivalence of the final netlist | proved | proved in functional mode on clk, hclk and tck | `make equivalence`, final layout |
 | Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 85% (17 of 20) | `make mutants` (057947f) |
 | Coverage | 90% of lines and branches | 100% and 100%, seven unreachable branches excluded with reasons | `make coverage` (f91878b) |
-| Full sign-off | SIGNOFF PASS | no verdict yet; every check that reported passed (see runs/5_route_first.rst) | `signoff run signoff/kingbird.toml`, final layout |
+| Full sign-off | SIGNOFF PASS | no verdict yet: 20 checks passed, routing has markers (see above), drc, lvs, ir, gatesim and rtl not reported (runs/6_signoff_first.rst) | runs full3 and pre_eco, final layout |
 
 EQ_TAPS is 10, the value of its range nearest the planned size: each tap costs
 about 2,900 cells a channel (the 16 x 18 multiplier alone is about 10,300 um2,
@@ -98,7 +100,8 @@ Other targets: `make cases` (vectors from the model), `make unit`, `make bench`,
 `make synth`, `make floorplan`, `make place`, `make early`,
 `make check-floorplan`, `make cts`, `make global-route`, `make route`,
 `make repair`, `make final`, `make picture`, `make project-checks`,
-`make signoff` (the full sign-off).
+`make signoff` (the full sign-off), `make route-markers` (the nets under
+OpenROAD's rule-check markers on the final DEF, for an engineering change).
 
 The project needs the sign-off command `signoff` (its verdict SIGNOFF PASS is
 the only sign-off), the IHP SG13G2 kit in `$PDK_ROOT`, the flow platform in
