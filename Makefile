@@ -67,7 +67,7 @@ ci:
 #  Project checks beside the sign-off command
 # ------------------------------------------------------------------------------
 
-.PHONY: four-state scan-shift mbist-netlist equivalence clock-tree-check power-ratios project-checks
+.PHONY: four-state scan-shift mbist-netlist equivalence clock-tree-check power-ratios ir-drop project-checks
 
 SIMULATE      := bash tools/simulate.sh
 OPENROAD      ?= openroad
@@ -115,4 +115,14 @@ clock-tree-check:
 power-ratios:
 	python3 scripts/power_ratios.py --results $(RESULTS)
 
-project-checks: four-state scan-shift mbist-netlist equivalence clock-tree-check power-ratios
+# Static drop of both rails at 1.25 times the full-load power of the power
+# ratios' full-load run, which runs first.
+IR_POWER ?= build/power_ratios/full/power/instances.tsv
+
+ir-drop:
+	@test -f $(IR_POWER) || { echo "ir drop: FAIL, no full-load power table $(IR_POWER); run make power-ratios"; exit 1; }
+	IR_DEF=$(RESULTS)/final.def IR_POWER=$(IR_POWER) IR_SCALE=1.25 IR_LIMIT=2.0 IR_OUT=build/ir_drop \
+	    $(OPENROAD) -no_splash -no_init -exit scripts/ir_drop.tcl > build/ir_drop.log 2>&1; \
+	    status=$$?; grep "^ir drop" build/ir_drop.log || tail -20 build/ir_drop.log; exit $$status
+
+project-checks: four-state scan-shift mbist-netlist equivalence clock-tree-check power-ratios ir-drop

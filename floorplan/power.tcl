@@ -49,23 +49,23 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 # cell rails
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# East-west straps lie over rails of their own net, eight rows apart, so that
-# the stacked vias from the other rails up to TopMetal1 pass between them.
-set row_height  3.78
+# East-west straps run along the middle of a row, between two rails, eight
+# rows apart, with the VSS strap three rows above the VDD strap. A strap laid
+# over a rail of its own net takes the place of that rail's stacked vias to
+# the TopMetal1 straps, and then the rail is fed at a single via array in the
+# middle of the core. Between the rails, every rail keeps its stacks at each
+# TopMetal1 strap and spine.
+set row_height   3.78
 set metal5_width 2.4
-set first_row   [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] 0]
-set first_rail  [expr {([[$first_row getBBox] yMin] - [$core yMin]) / double($dbu)}]
-if {[$first_row getOrient] eq "MX"} {
-    set vdd_rail $first_rail
-} else {
-    set vdd_rail [expr {$first_rail + $row_height}]
-}
+set first_row    [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] 0]
+set first_rail   [expr {([[$first_row getBBox] yMin] - [$core yMin]) / double($dbu)}]
+set strap_row    [expr {$first_rail + $row_height / 2.0}]
 
 add_pdn_stripe -grid core -layer Metal5 \
     -width   $metal5_width \
     -spacing [expr {3.0 * $row_height - $metal5_width}] \
     -pitch   [expr {8.0 * $row_height}] \
-    -offset  $vdd_rail
+    -offset  $strap_row
 
 # Spines at the tap positions, VDD west and VSS east, out to both die edges.
 add_pdn_stripe -grid core -layer TopMetal1 -extend_to_boundary \
@@ -86,9 +86,6 @@ add_pdn_stripe -grid core -layer TopMetal1 \
     -pitch   $strap_pitch \
     -offset  $strap_first
 
-# Rails join the Metal5 straps above them by short vias only, since a via
-# along the whole rail would wall off Metal2 to Metal4.
-add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
@@ -99,7 +96,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # The SRAM supply pins run north-south on Metal4 (VDD! over the periphery,
 # VDDARRAY! over the array, VSS! full height). Metal5 straps at a 20 um pitch
 # cross both VDD regions of every macro in either orientation.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -starts_with POWER -grid_over_boundary
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -starts_with POWER
 
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
