@@ -18,7 +18,7 @@ proc microns {value} {
 # ------------------------------------------------------------------------------
 
 # A 3:2 rectangle, wider than tall, sized in the plan for 62% utilization.
-set die_width   2820.0
+set die_width   2760.0
 set die_height  [expr {$die_width * 2.0 / 3.0}]
 set core_margin 20.16
 
@@ -115,13 +115,16 @@ place_sram [find_macro "u_ch0*u_limit_table*u_macro"] $limit_left [expr {$centre
 
 # The event log stands on the centre line at the east, leaving a strip beside
 # the east edge for the trigger's output registers.
-set trigger_strip 140.0
+set trigger_strip 80.0
 
 lassign [macro_size [find_macro "u_trigger*u_event_log*u_macro"]] log_width log_height
 set log_left [expr {$core_right - $trigger_strip - $log_width}]
 place_sram [find_macro "u_trigger*u_event_log*u_macro"] $log_left [expr {$centre_line - $log_height / 2.0}] R0
 
-cut_rows -row_min_width 60.0
+# Rows end 10 um short of each macro. A rail that reached the macro edge got
+# a stacked via under a TopMetal1 strap there, beside the SRAM grid's own
+# via to the same strap, and the two cut arrays overlapped.
+cut_rows -halo_width_x $macro_keepout_other -halo_width_y $macro_keepout_other -row_min_width 60.0
 
 # ------------------------------------------------------------------------------
 #  Keep-outs
