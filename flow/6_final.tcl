@@ -5,7 +5,8 @@
 
 source flow/libraries.tcl
 
-read_db $env(RESULTS)/5_3_repair.odb
+# The patched layout comes as a DEF, since the patches are written into it.
+read_def $env(RESULTS)/5_4_patch.def
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 

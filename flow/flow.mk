@@ -13,7 +13,7 @@ LOGS        := $(RESULTS)/logs
 
 export RESULTS
 
-.PHONY: synth floorplan global-place scan place cts global-route route repair final picture early check-floorplan route-markers
+.PHONY: synth floorplan global-place scan place cts global-route route repair patch final picture early check-floorplan route-markers
 
 synth:        $(RESULTS)/1_synth.v
 floorplan:    $(RESULTS)/2_floorplan.def
@@ -24,6 +24,7 @@ cts:          $(RESULTS)/4_cts.def
 global-route: $(RESULTS)/5_1_global_route.def
 route:        $(RESULTS)/5_2_route.def
 repair:       $(RESULTS)/5_3_repair.def
+patch:        $(RESULTS)/5_4_patch.def
 final:        $(RESULTS)/final.gds
 
 # ------------------------------------------------------------------------------
@@ -104,9 +105,17 @@ $(RESULTS)/5_3_repair.def: $(RESULTS)/5_2_route.def flow/5_3_repair.tcl tools/ro
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/5_3_repair.tcl > $(LOGS)/5_3_repair.log 2>&1 || (tail -20 $(LOGS)/5_3_repair.log; exit 1)
 
-$(RESULTS)/final.gds: $(RESULTS)/5_3_repair.def flow/6_final.tcl tools/write_gds.tcl tools/route_check.tcl
+$(RESULTS)/5_4_patch.def: $(RESULTS)/5_3_repair.def flow/5_4_patch.sh scripts/route_markers.tcl scripts/patch_markers.py tools/reroute_nets.tcl
+	mkdir -p $(LOGS)
+	bash flow/5_4_patch.sh $(RESULTS) "$(RULE_CHECK_RUN)" "$(REROUTE_RUN)" > $(LOGS)/5_4_patch.log 2>&1 || (tail -20 $(LOGS)/5_4_patch.log; exit 1)
+	grep "^patch:" $(LOGS)/5_4_patch.log
+
+$(RESULTS)/final.gds: $(RESULTS)/5_4_patch.def flow/6_final.tcl tools/write_gds.tcl tools/route_check.tcl
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/6_final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+	@count=$$(grep -c "violation type" $(RESULTS)/reports/6_final_drc.rpt); \
+	    echo "router violations on the final layout: $$count ($(RESULTS)/reports/6_final_drc.rpt)"; \
+	    test "$$count" -eq 0
 
 # ------------------------------------------------------------------------------
 #  Picture

@@ -55,6 +55,7 @@ step cts             make cts
 step global_route    make global-route
 step route           make route
 step repair          make repair
+step patch           make patch
 step final           make final
 
 # project checks on the final netlist

@@ -1,0 +1,66 @@
+#!/bin/bash
+# ==============================================================================
+#  5_4_patch.sh
+#  Metal patches over the rule checker's markers
+# ==============================================================================
+
+# Usage: flow/5_4_patch.sh RESULTS "RULE CHECK COMMAND" "REROUTE COMMAND"
+# OpenROAD's rule checker, which sign-off's routing check runs, finds
+# same-net spacing markers at some of the router's jogs and pin vias that the
+# router's own check passes. Each round lists the markers on the routed DEF
+# and patches them. A net whose markers outlast two rounds of patches is
+# routed again by the router instead. The stage ends when a round finds no
+# marker, or after the last round with the markers that are left in
+# $RESULTS/reports/5_4_patch.rpt.
+
+set -euo pipefail
+
+results=$1
+rule_check=$2
+reroute=$3
+rounds=6
+
+work=$results/patch
+mkdir -p "$work" "$results/reports"
+rm -f "$work"/round*
+
+layout=$results/5_3_repair.def
+for round in $(seq 1 $rounds); do
+    stem=$work/round$round
+    MARKERS_DEF=$layout MARKERS_OUT=$stem $rule_check scripts/route_markers.tcl > "$stem.log" 2>&1 \
+        || { tail -20 "$stem.log"; exit 1; }
+    summary=$(grep '^ROUTE_MARKERS ' "$stem.log") || { echo "patch: round $round printed no marker count"; exit 1; }
+    count=$(echo "$summary" | awk '{print $2}')
+    echo "patch: round $round, ${summary#ROUTE_MARKERS }"
+    cp "$stem.rpt" "$results/reports/5_4_patch.rpt"
+    if [ "$count" -eq 0 ]; then
+        break
+    fi
+    if [ "$round" -eq "$rounds" ]; then
+        echo "patch: $count markers are left after $rounds rounds"
+        break
+    fi
+
+    # nets with markers in this round and the two before it
+    : > "$stem.reroute"
+    if [ "$round" -gt 2 ]; then
+        sort "$stem.nets" | comm -12 - <(sort "$work/round$((round - 1)).nets") \
+            | comm -12 - <(sort "$work/round$((round - 2)).nets") > "$stem.reroute"
+    fi
+
+    previous=()
+    if [ "$round" -gt 1 ]; then
+        previous=(--previous "$work/round$((round - 1)).rpt")
+    fi
+    python3 scripts/patch_markers.py "$layout" "$stem.rpt" "$stem.def" "${previous[@]}" --leave "$stem.reroute"
+    layout=$stem.def
+
+    if [ -s "$stem.reroute" ]; then
+        echo "patch: routing $(wc -l < "$stem.reroute") nets again: $(tr '\n' ' ' < "$stem.reroute")"
+        REROUTE_DEF=$layout REROUTE_NETS=$stem.reroute REROUTE_SEED=$round REROUTE_OUT=$stem.rerouted.def \
+            $reroute > "$stem.reroute.log" 2>&1 || { tail -20 "$stem.reroute.log"; exit 1; }
+        layout=$stem.rerouted.def
+    fi
+done
+
+cp "$layout" "$results/5_4_patch.def"
