@@ -195,22 +195,34 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set ordered [linsert [lreplace $ordered $head_index $head_index] 0 [lindex $ordered $head_index]]
     }
 
-    # no synchronizer's first stage at the tail
-    set tail_index [expr {[llength $ordered] - 1}]
-    set tail_tree  [lindex $ordered end 1]
-    for {set index $tail_index} {$index >= 0} {incr index -1} {
-        set entry [lindex $ordered $index]
-        if {[lindex $entry 1] ne $tail_tree} {
-            error "scan stitch: chain $chain has no tail outside a synchronizer's first stage"
+    # No synchronizer's first stage at the end of a tree's part: the tail,
+    # or the register ahead of a lockup latch, which would load that stage.
+    set index 0
+    while {$index < [llength $ordered]} {
+        set tree [lindex $ordered $index 1]
+        set part_end $index
+        while {$part_end + 1 < [llength $ordered] && [lindex $ordered [expr {$part_end + 1}] 1] eq $tree} {
+            incr part_end
         }
-        if {![is_sync_first_stage [lindex $entry 0]]} {
-            break
+        set next_tree [lindex $ordered [expr {$part_end + 1}] 1]
+        if {$next_tree ne "" && ($tree eq "tck_fall" || $next_tree eq "${tree}_fall")} {
+            set index [expr {$part_end + 1}]
+            continue
         }
-    }
-    if {$index != $tail_index} {
-        set entry   [lindex $ordered $index]
-        set ordered [lreplace $ordered $index $index]
-        lappend ordered $entry
+        for {set candidate $part_end} {$candidate >= $index} {incr candidate -1} {
+            if {![is_sync_first_stage [lindex $ordered $candidate 0]]} {
+                break
+            }
+        }
+        if {$candidate < $index} {
+            error "scan stitch: chain $chain has a part on $tree of synchronizer first stages alone"
+        }
+        if {$candidate != $part_end} {
+            set entry   [lindex $ordered $candidate]
+            set ordered [lreplace $ordered $candidate $candidate]
+            set ordered [linsert $ordered $part_end $entry]
+        }
+        set index [expr {$part_end + 1}]
     }
 
     # stitch, from the test-mode gate of scan_in
