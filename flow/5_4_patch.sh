@@ -24,14 +24,36 @@ work=$results/patch
 mkdir -p "$work" "$results/reports"
 rm -f "$work"/round*
 
+# The checker's markers depend on its gcell grid: on one layout, the DEF's
+# 7.2 um grid found none where 5.28 um found 189 and 4 um 138. Each round
+# checks at all three, four threads each, and patches what any of them finds.
+grids="def 5.28 4.0"
+
 layout=$results/5_3_repair.def
 for round in $(seq 1 $rounds); do
     stem=$work/round$round
-    MARKERS_DEF=$layout MARKERS_OUT=$stem $rule_check scripts/route_markers.tcl > "$stem.log" 2>&1 \
-        || { tail -20 "$stem.log"; exit 1; }
-    summary=$(grep '^ROUTE_MARKERS ' "$stem.log") || { echo "patch: round $round printed no marker count"; exit 1; }
-    count=$(echo "$summary" | awk '{print $2}')
-    echo "patch: round $round, ${summary#ROUTE_MARKERS }"
+    pids=()
+    for grid in $grids; do
+        gcell=$grid
+        [ "$grid" = def ] && gcell=
+        MARKERS_DEF=$layout MARKERS_OUT=$stem.$grid MARKERS_GCELL=$gcell MARKERS_THREADS=4 \
+            $rule_check scripts/route_markers.tcl > "$stem.$grid.log" 2>&1 &
+        pids+=($!)
+    done
+    for index in "${!pids[@]}"; do
+        grid=$(echo $grids | cut -d' ' -f$((index + 1)))
+        wait "${pids[$index]}" || { tail -20 "$stem.$grid.log"; exit 1; }
+    done
+    count=0
+    : > "$stem.rpt"
+    for grid in $grids; do
+        summary=$(grep '^ROUTE_MARKERS ' "$stem.$grid.log") \
+            || { echo "patch: round $round printed no marker count at grid $grid"; exit 1; }
+        echo "patch: round $round, grid $grid, ${summary#ROUTE_MARKERS }"
+        count=$((count + $(echo "$summary" | awk '{print $2}')))
+        cat "$stem.$grid.rpt" >> "$stem.rpt"
+    done
+    sort -u $stem.*.nets > "$stem.nets"
     cp "$stem.rpt" "$results/reports/5_4_patch.rpt"
     if [ "$count" -eq 0 ]; then
         break

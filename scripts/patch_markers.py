@@ -19,10 +19,17 @@ shapes of one net:
   even where the pin fills it.
 - Min Width with one net: the router's narrow patch is widened to the
   layer's minimum width, toward the wire or via that it hangs from.
+- Metal Spacing with one net on Metal2 that outlasts its fill, where the gap
+  ends at the Metal2 pad of a Via1: the via moves across the gap, with the
+  end of the wire that meets it, when nothing else meets it there.
+- Min Area with one net: the shape is lengthened at its lower or western
+  end to the layer's minimum area.
 
 Any other marker, one that names two nets, or one on a net of the --leave
 list (which the stage routes again instead) is left alone and counted.
-The patches go into each net's routing as DEF RECT statements. The script
+A marker that the report holds twice, as from checks at several gcell
+grids, is patched once. The patches go into each net's routing as DEF RECT
+statements. The script
 prints one summary line and fails on a line of the report or a net that it
 can't read.
 """
@@ -33,6 +40,7 @@ import sys
 from collections import defaultdict
 
 MIN_WIDTH_NM = {"Metal1": 160, "Metal2": 200, "Metal3": 200, "Metal4": 200, "Metal5": 200}
+MIN_AREA_NM2 = {"Metal1": 90000, "Metal2": 144000, "Metal3": 144000, "Metal4": 144000, "Metal5": 144000}
 
 MARKER = re.compile(r"violation type: (.+)")
 SOURCES = re.compile(r"\s*srcs:(.*)")
@@ -121,11 +129,84 @@ def turn_via(box, lines):
     return False
 
 
+VIA1_METAL2_PAD = {"X": (145, 100), "Y": (100, 145)}
+
+
+def move_via(box, lines):
+    """Moves the Via1 whose Metal2 pad ends at the marker across the gap;
+    returns True when one was moved."""
+    x0, y0, x1, y1 = box
+    across_y = x1 - x0 >= y1 - y0
+    for index, line in enumerate(lines):
+        match = VIA1.search(line)
+        if not match:
+            continue
+        x, y = int(match.group(1)), int(match.group(2))
+        half_x, half_y = VIA1_METAL2_PAD[match.group(4)]
+        if across_y and x - half_x < x1 and x + half_x > x0:
+            if y - half_y == y1:
+                new_x, new_y = x, y - (y1 - y0)
+            elif y + half_y == y0:
+                new_x, new_y = x, y + (y1 - y0)
+            else:
+                continue
+        elif not across_y and y - half_y < y1 and y + half_y > y0:
+            if x - half_x == x1:
+                new_x, new_y = x - (x1 - x0), y
+            elif x + half_x == x0:
+                new_x, new_y = x + (x1 - x0), y
+            else:
+                continue
+        else:
+            continue
+
+        # Only a wire along the move may end at the via, so that moving its
+        # end keeps it joined.
+        along_y = re.compile(rf"\( {x} (-?\d+) \) \( \* {y} \)")
+        along_x = re.compile(rf"\( (-?\d+) {y} \) \( {x} \* \)")
+        wire, crossing = (along_y, along_x) if across_y else (along_x, along_y)
+        point = f"( {x} {y} )"
+        start = re.compile(rf"\( {x} {y} \) \( \* -?\d+ \)" if across_y else rf"\( {x} {y} \) \( -?\d+ \* \)")
+        others = [text for number, text in enumerate(lines)
+                  if number != index and ((point in text and not start.search(text)) or crossing.search(text))]
+        if others:
+            continue
+        new_point = f"( {new_x} {new_y} )"
+        lines[index] = line.replace(point, new_point)
+        for number, text in enumerate(lines):
+            if start.search(text):
+                lines[number] = text.replace(point, new_point)
+        for number, text in enumerate(lines):
+            if across_y:
+                lines[number] = wire.sub(lambda found: f"( {x} {found.group(1)} ) ( * {new_y} )", text)
+            else:
+                lines[number] = wire.sub(lambda found: f"( {found.group(1)} {y} ) ( {new_x} * )", text)
+        return True
+    return False
+
+
+def area_patch(box, layer):
+    """A lengthening of a shape below its minimum area."""
+    area = MIN_AREA_NM2.get(layer)
+    if area is None:
+        return None
+    x0, y0, x1, y1 = box
+    width, height = x1 - x0, y1 - y0
+    short = min(width, height)
+    extra = max(0, area - width * height) // short + 50
+    extra = (extra + 4) // 5 * 5
+    if height >= width:
+        return [x0, y0 - extra, x1, y0]
+    return [x0 - extra, y0, x0, y1]
+
+
 def patch_box(kind, box, layer, net_lines, again):
     """The patch for one marker, or None."""
     width = MIN_WIDTH_NM.get(layer)
     if width is None:
         return None
+    if kind == "Min Area":
+        return area_patch(box, layer)
     if kind == "Metal Spacing":
         if not again:
             return box
@@ -166,11 +247,13 @@ def main():
     skipped = 0
     for kind, sources, box, layer in read_markers(args.report):
         nets = {source[4:] for source in sources if source.startswith("net:")}
-        if kind not in ("Metal Spacing", "Min Width") or len(nets) != 1 or len(sources) != 1 or nets & leave:
+        if kind not in ("Metal Spacing", "Min Width", "Min Area") or len(nets) != 1 or len(sources) != 1 or nets & leave:
             skipped += 1
             continue
         again = (kind, tuple(sources), tuple(box), layer) in earlier
-        markers[nets.pop()].append((kind, box, layer, again))
+        net = nets.pop()
+        if (kind, box, layer, again) not in markers[net]:
+            markers[net].append((kind, box, layer, again))
 
     # persisting markers that touch a larger one of the same net and layer
     for net, items in markers.items():
@@ -192,6 +275,7 @@ def main():
 
     patches = defaultdict(list)
     turned = 0
+    moved = 0
     seen = set()
     in_nets = False
     current = None
@@ -223,6 +307,9 @@ def main():
                 if kind == "Metal Spacing" and layer == "Metal1" and turn_via(box, lines):
                     turned += 1
                     continue
+                if kind == "Metal Spacing" and layer == "Metal2" and again and move_via(box, lines):
+                    moved += 1
+                    continue
                 patch = patch_box(kind, box, layer, lines, again)
                 if patch is None:
                     skipped += 1
@@ -241,7 +328,7 @@ def main():
     if missing:
         fail(f"{len(missing)} nets of the report are not in the DEF, such as {sorted(missing)[0]}")
     count = sum(len(boxes) for boxes in patches.values())
-    print(f"patch markers: {count} patches on {len(patches)} nets, {turned} vias turned, {skipped} markers left alone")
+    print(f"patch markers: {count} patches on {len(patches)} nets, {turned} vias turned, {moved} moved, {skipped} markers left alone")
 
 
 if __name__ == "__main__":

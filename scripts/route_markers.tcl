@@ -7,8 +7,9 @@
 # and MARKERS_OUT, a stem for two files: STEM.rpt, the checker's report, and
 # STEM.nets, the nets that its markers name, one a line, as the DEF names
 # them. It locates nets for an engineering change; it judges nothing, and
-# sign-off's routing check stays the verdict. A missing file or a failed
-# read stops it with an error.
+# sign-off's routing check stays the verdict. MARKERS_GCELL and
+# MARKERS_THREADS optionally set the gcell size (um) and the thread count
+# (8). A missing file or a failed read stops it with an error.
 
 foreach name {MARKERS_DEF MARKERS_OUT} {
     if {![info exists env($name)]} { error "$name is not set" }
@@ -23,10 +24,21 @@ foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist R
 read_def $env(MARKERS_DEF)
 
 # Pinned, so that runs repeat.
-set_thread_count 8
+set_thread_count [expr {[info exists env(MARKERS_THREADS)] ? $env(MARKERS_THREADS) : 8}]
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
+
+# The checker's markers depend on its gcell grid, so MARKERS_GCELL (um) can
+# set a grid of square gcells in place of the DEF's.
+if {[info exists env(MARKERS_GCELL)] && $env(MARKERS_GCELL) ne ""} {
+    set step [expr {round($env(MARKERS_GCELL) * [$block getDbUnitsPerMicron])}]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} { set grid [odb::dbGCellGrid_create $block] }
+    $grid resetGrid
+    $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+    $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+}
 drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
     -output_file $env(MARKERS_OUT).rpt -marker_name route_markers
 set count [[$block findMarkerCategory route_markers] getMarkerCount]
