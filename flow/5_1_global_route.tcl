@@ -40,8 +40,9 @@ check_antennas -report_file $reports/5_1_antennas.rpt
 #  Fill
 # ------------------------------------------------------------------------------
 
-# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b).
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+# Plain fill cells only, widest first: the kit's decap cells break Metal1
+# spacing (M1.b), and the narrow ones alone made 370,000 instances.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 

@@ -25,7 +25,7 @@ file mkdir $reports
 remove_fillers
 source tools/routed_repair.tcl
 
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
