@@ -890,7 +890,9 @@ core margin                                       20.16 um on each side
 
 A 3:2 die whose core, 20.16 um inside it, holds 4.889 mm2 is 2,758 by
 1,839 um. The outline is fixed at 2,760 by 1,840 um (5.08 mm2), where the
-routed cells of the first pass stand at 61.9%.
+routed cells of the first pass stand at 61.9%. The strip east of the event
+log for the trigger's output registers is 80 um wide at this outline, which
+keeps 69.8 um between the limit tables and the event log.
 
 7.2 Macro placement
 -------------------
@@ -968,7 +970,9 @@ and three on the south edge, at x = W/6, W/2 and 5W/6. The VDD tap is centred
 spine joins each north tap to the south tap below it. TopMetal1 stripes run
 north to south and Metal5 stripes east to west over the whole core, Metal1
 rails follow the rows, and Metal5 stripes cross the SRAMs' Metal4 supply pins.
-TopMetal2 is left to the chip.
+The core's Metal5 stripes lie between two rails, so that every rail has a
+stacked via to each TopMetal1 stripe and spine that crosses it. Rows end 10 um
+short of each macro. TopMetal2 is left to the chip.
 
 Static drop at 1.25 times full-load power must stay within 2% per rail. The
 drop is linear in current, so the sign-off limit is 1.6% at full-load power,
