@@ -8,8 +8,8 @@
 # OpenROAD's rule checker, which sign-off's routing check runs, finds
 # same-net spacing markers at some of the router's jogs and pin vias that the
 # router's own check passes. Each round lists the markers on the routed DEF
-# and patches them. A net whose markers outlast two rounds of patches is
-# routed again by the router instead. The stage ends when a round finds no
+# and patches them. A net under a marker that outlasts two rounds of patches
+# unchanged is routed again by the router instead. The stage ends when a round finds no
 # marker, or after the last round with the markers that are left in
 # $RESULTS/reports/5_4_patch.rpt.
 
@@ -18,7 +18,7 @@ set -euo pipefail
 results=$1
 rule_check=$2
 reroute=$3
-rounds=6
+rounds=8
 
 work=$results/patch
 mkdir -p "$work" "$results/reports"
@@ -63,11 +63,20 @@ for round in $(seq 1 $rounds); do
         break
     fi
 
-    # nets with markers in this round and the two before it
+    # Nets under a marker that is the same, in kind and box, in this round
+    # and the two before it, when the router has not routed them again in
+    # those two rounds: patches have not moved it, so the router tries. A
+    # marker that a patch has changed (a moved via leaves a short stub) is
+    # patched again instead.
+    awk '/violation type:/ { kind = $0; next } /srcs:/ { sources = $0; next }
+         /bbox =/ { print sources "|" kind "|" $0 }' "$stem.rpt" | sort -u > "$stem.keys"
     : > "$stem.reroute"
     if [ "$round" -gt 2 ]; then
-        sort "$stem.nets" | comm -12 - <(sort "$work/round$((round - 1)).nets") \
-            | comm -12 - <(sort "$work/round$((round - 2)).nets") > "$stem.reroute"
+        comm -12 "$stem.keys" "$work/round$((round - 1)).keys" \
+            | comm -12 - "$work/round$((round - 2)).keys" > "$stem.same"
+        { grep -o 'net:[^ |]*' "$stem.same" || true; } | cut -c5- | sort -u \
+            | comm -23 - <(cat "$work/round$((round - 1)).reroute" "$work/round$((round - 2)).reroute" | sort -u) \
+            > "$stem.reroute"
     fi
 
     previous=()
