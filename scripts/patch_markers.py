@@ -21,9 +21,11 @@ shapes of one net:
   layer's minimum width, toward the wire or via that it hangs from.
 - Metal Spacing with one net on Metal2 that outlasts its fill, where the gap
   ends at the Metal2 pad of a Via1: the via moves across the gap, with the
-  end of the wire that meets it, when nothing else meets it there.
-- Min Area with one net: the shape is lengthened at its lower or western
-  end to the layer's minimum area.
+  end of the wire that meets it, when nothing else meets it there, and the
+  earlier fill of the gap is taken out.
+- Min Area with one net: a bar covers the shape's box and lengthens it at
+  its lower or western end to the layer's minimum area, so that pads and
+  wires of different widths in it leave no notch.
 
 Any other marker, one that names two nets, or one on a net of the --leave
 list (which the stage routes again instead) is left alone and counted.
@@ -173,6 +175,12 @@ def move_via(box, lines):
             continue
         new_point = f"( {new_x} {new_y} )"
         lines[index] = line.replace(point, new_point)
+        # an earlier fill of the gap now lies under the moved pad
+        for number, text in enumerate(lines):
+            for layer, rect, _ in rect_statements([text]):
+                if layer == "Metal2" and x0 <= rect[0] and rect[2] <= x1 and y0 <= rect[1] and rect[3] <= y1 \
+                        and re.search(r"NEW Metal2 \( -?\d+ -?\d+ \) RECT \( 0 0 ", text):
+                    lines[number] = "      ;\n" if text.rstrip().endswith(";") else ""
         for number, text in enumerate(lines):
             if start.search(text):
                 lines[number] = text.replace(point, new_point)
@@ -195,9 +203,11 @@ def area_patch(box, layer):
     short = min(width, height)
     extra = max(0, area - width * height) // short + 50
     extra = (extra + 4) // 5 * 5
+    # The patch covers the shape's whole box as well, so that pads and
+    # wires of different widths in it become one bar with no notch.
     if height >= width:
-        return [x0, y0 - extra, x1, y0]
-    return [x0 - extra, y0, x0, y1]
+        return [x0, y0 - extra, x1, y1]
+    return [x0 - extra, y0, x1, y1]
 
 
 def patch_box(kind, box, layer, net_lines, again):
