@@ -112,8 +112,11 @@ clock-tree-check:
 	done; \
 	exit $$status
 
+# The three power runs go side by side, POWER_JOBS jobs each.
+POWER_JOBS ?= 4
+
 power-ratios:
-	python3 scripts/power_ratios.py --results $(RESULTS)
+	python3 scripts/power_ratios.py --results $(RESULTS) --jobs $(POWER_JOBS)
 
 # Static drop of both rails at 1.25 times the full-load power of the power
 # ratios' full-load run, which runs first.

@@ -3,13 +3,13 @@
 #  power_ratios.py
 #  Idle and partial-load power against full load
 # ==============================================================================
-"""Runs the sign-off power check three times on the final layout, with the
-bench's workload, idle and partial runs as the activity (same corner, same
-tool), and holds the results to the specification's limits: idle power at
-most 15% and partial-load power at most 55% of full-load power, and no SRAM
-enabled in idle. An SRAM counts as enabled when its internal power in the
-idle run is above 1 uW, since a macro whose clock gate stays closed has
-leakage alone.
+"""Runs the sign-off power check three times, side by side, on the final
+layout, with the bench's workload, idle and partial runs as the activity
+(same corner, same tool), and holds the results to the specification's
+limits: idle power at most 15% and partial-load power at most 55% of
+full-load power, and no SRAM enabled in idle. An SRAM counts as enabled when
+its internal power in the idle run is above 1 uW, since a macro whose clock
+gate stays closed has leakage alone.
 """
 
 import argparse
@@ -39,14 +39,17 @@ def find_figure(report, name):
     return power.get("figures", {}).get(name)
 
 
-def run_power(config, out_dir, name, workload, reuse, results):
+def start_power(config, out_dir, name, workload, results, jobs):
+    """Starts one sign-off power run; the three run side by side."""
+    command = ["signoff", "run", str(config), "--only", "power", "-j", str(jobs),
+               "-D", f"workload={workload}", "-D", f"results={results}", "--out", str(out_dir / name)]
+    print("power ratios: " + " ".join(command), flush=True)
+    log = open(out_dir / f"{name}.log", "w")
+    return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
+
+
+def read_power(out_dir, name, workload):
     out = out_dir / name
-    if not reuse:
-        command = ["signoff", "run", str(config), "--only", "power", "-j", "4",
-                   "-D", f"workload={workload}", "-D", f"results={results}", "--out", str(out)]
-        print("power ratios: " + " ".join(command))
-        with open(out_dir / f"{name}.log", "w") as log:
-            subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     report_path = out / "report.json"
     if not report_path.exists():
         fail(f"the {name} run wrote no {report_path}; see {out_dir / (name + '.log')}")
@@ -100,6 +103,7 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/power_ratios"))
     parser.add_argument("--reuse", action="store_true", help="read the last three runs again")
     parser.add_argument("--results", default="build/kingbird", help="the flow's results folder")
+    parser.add_argument("--jobs", type=int, default=4, help="jobs of each of the three runs")
     args = parser.parse_args()
 
     config = tomllib.loads(args.config.read_text())
@@ -110,8 +114,14 @@ def main():
         fail(f"{args.config} does not choose [power] workload by the [vars] entry workload")
 
     args.out.mkdir(parents=True, exist_ok=True)
-    results = {name: run_power(args.config, args.out, name, workload, args.reuse, args.results)
-               for name, workload in RUNS.items()}
+    if not args.reuse:
+        for name in RUNS:
+            (args.out / name / "report.json").unlink(missing_ok=True)
+        runs = [start_power(args.config, args.out, name, workload, args.results, args.jobs)
+                for name, workload in RUNS.items()]
+        for run in runs:
+            run.wait()
+    results = {name: read_power(args.out, name, workload) for name, workload in RUNS.items()}
 
     full = results["full"][0]
     if full <= 0.0:
