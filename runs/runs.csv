@@ -19,3 +19,4 @@ stage,commit,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,cells
 5_1_global_route EQ_TAPS=10 final flow,fb0926e,-0.097,-0.818,-0.009,0,,,
 5_2_route EQ_TAPS=10 extracted,fb0926e,-0.389,-8.243,0.023,0,0,,
 6_final EQ_TAPS=10 after routed repair,fb0926e,0.367,0.000,0.091,0,0,2235608,148792
+6_final EQ_TAPS=10 second layout,acc6f63,0.302,0.000,0.076,0,0,2240474,149150
