@@ -30,7 +30,8 @@ the power grid fed one rail in four from a single via array (11.9% drop at
 full load; now 1.35% and 1.56% at 1.25 times full load), the scan stitching
 let a lockup latch load a synchronizer's first stage, and the rule checker
 that sign-off's routing check runs found 242 markers at the DEF's gcells (a
-patch stage clears them at three grids).
+patch stage now takes them to none at that grid and at 5.28 um, and to one
+at 4 um).
 
 Open: no whole sign-off run has ended. Run full6 on the final layout passed
 20 checks (timing, crossings, equivalence, grid and antenna among them) and
@@ -39,9 +40,9 @@ beside five rule-checker runs of the flow. Its routing strips found 212
 markers, which follow the rule checker's gcell grid rather than the layout
 (none at gcells of 7.2 or 5.28 um, 212 at 5.285 um, 211 of them wholly inside
 the net's own metal); the routing check is listed as a tool fault, with the
-router's check and the kit's DRC deck standing in. The checks that full6 did not reach (mutants, gatesim, rtl, power, ir, drc,
-lvs) are running again in run rest7. What is open
-stands in [signoff/pending](signoff/pending).
+router's check and the kit's DRC deck standing in. The checks that full6 did
+not reach (mutants, gatesim, rtl, power, ir, drc, lvs) are running again in
+run rest7. What is open stands in [signoff/pending](signoff/pending).
 
 **RTL freeze** is declared at commit 2b12190, the last RTL change (test-mode
 gates on the scan inputs and the retimed scan enable of the falling-edge
@@ -67,7 +68,7 @@ the output of `make final` at commit 91fdb44 (the flow of commit acc6f63).
 | Partial-load power | at most 55% of full load | 68.24 mW, 42.8% of full load | `make power-ratios`, final layout |
 | Static IR drop | at most 2% a rail at 1.25 x full load (1.6% at full load in sign-off) | VDD 16.2 mV (1.35%), VSS 18.8 mV (1.56%) | `make ir-drop`, final layout |
 | Outline | 3:2, 62% at RTL freeze | 2,760 x 1,840 um, 62.2% | `scripts/check_floorplan.py`, final layout |
-| Scan | 16 chains within 5%, every flip-flop on one | 16 chains of 876 to 877 (14,022 flops, 6 lockup latches), all shift clean | `make scan-shift`, final layout |
+| Scan | 16 chains within 5%, every flip-flop on one | 16 chains of 876 to 877 (14,023 flops, 6 lockup latches), all shift clean | `make scan-shift`, final layout |
 | MBIST on the final netlist | passes through each segment | passes in all three segments | `make mbist-netlist`, final layout |
 | Four-state after reset | no unknown control output | none on RTL, synthesized and final netlists | `make four-state`, final layout |
 | Equivalence of the final netlist | proved | proved in functional mode on clk, hclk and tck | `make equivalence`, final layout |
