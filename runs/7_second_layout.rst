@@ -226,8 +226,8 @@ since most of these markers lie where the wire already fills the gap and a
 fill adds no metal. The markers follow the checker's gcell grid, not the
 layout, so the routing check's failure is listed in signoff/pending with a
 reason that starts with "tool:". What stands in for it: the router's own
-check of the final layout (0 violations), check_antennas (0), and the kit's
-DRC deck on the GDS in sign-off's ``drc`` check (section 7.7).
+check of the final layout (0 violations) and check_antennas (0), until the
+kit's DRC deck on the GDS in sign-off's ``drc`` check reports (section 7.7).
 
 7.4 Congestion
 ==============
@@ -371,11 +371,28 @@ main process (14.7 GB resident), while five runs of the rule checker of the
 patch stage (a CI run and the trial of section 7.3.1, 5 to 9 GB each) ran
 beside it. A second sign-off run, on the power, ir, drc, lvs, gatesim and
 rtl checks, had been stopped the same way at 22:54 (16.9 GB) before it
-printed anything. By then the routing
-check had finished its three strips (section 7.3.1); mutants, gatesim, rtl,
-routing, power, ir, drc, lvs and record had printed nothing. No whole run
+printed anything. By then full6's routing check had finished its three
+strips (section 7.3.1); mutants, gatesim, rtl, routing, power, ir, drc, lvs
+and record had printed nothing. No whole run
 has ended, so runs/signoff.csv is not written.
 
-Run rest7 (``--only mutants,gatesim,rtl,power,ir,drc,lvs -j 6 --record``)
-started at 23:09 UTC on the same layout, alone on the machine at first; it
-had printed nothing when this record was written.
+Of the checks that full6 did not reach, power passed on the same layout in
+each of the three runs of ``make power-ratios`` (``--only power``, one for
+each workload)::
+
+    full.log:PASS  power        5 of 5 items passed, 562 s
+    idle.log:PASS  power        5 of 5 items passed, 500 s
+    partial.log:PASS  power        5 of 5 items passed, 520 s
+
+and mutants passed in the CI run of commit 91fdb44 (``make mutants``: 2 of
+2 items). Run rest7 (``--only mutants,gatesim,rtl,power,ir,drc,lvs -j 6
+--record``) started at 23:09 UTC on the same layout and run drc7 (``--only
+drc -j 4``) at 00:08 UTC. Each main process worked alone on one core for
+most of its time (rest7 from 23:36 UTC at 11 to 20 GB), and neither had
+printed a check's verdict when this record was written. In rest7's folder,
+52 of the 96 bench runs of the gatesim check on the synthesized and final
+netlists had printed BENCH PASS and none had failed; the check itself had
+not reported. Gatesim, rtl, ir, drc and lvs stay in signoff/pending as not
+judged, and routing as a tool fault. The next whole run has to run alone on
+the machine: every run of this session that had other memory-heavy jobs
+beside it was stopped.

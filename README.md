@@ -40,9 +40,12 @@ beside five rule-checker runs of the flow. Its routing strips found 212
 markers, which follow the rule checker's gcell grid rather than the layout
 (none at gcells of 7.2 or 5.28 um, 212 at 5.285 um, 211 of them wholly inside
 the net's own metal); the routing check is listed as a tool fault, with the
-router's check and the kit's DRC deck standing in. The checks that full6 did
-not reach (mutants, gatesim, rtl, power, ir, drc, lvs) are running again in
-run rest7. What is open stands in [signoff/pending](signoff/pending).
+router's check standing in until the kit's DRC deck (the drc check) reports.
+Of the checks that full6 did not reach, power passed in the three
+power-ratio runs (5 of 5 items each) and mutants in CI; gatesim, rtl, ir,
+drc and lvs were started again in run rest7, and drc alone in run drc7, and
+had printed no verdict when this was written. What is open stands in
+[signoff/pending](signoff/pending).
 
 **RTL freeze** is declared at commit 2b12190, the last RTL change (test-mode
 gates on the scan inputs and the retimed scan enable of the falling-edge
@@ -74,7 +77,7 @@ the output of `make final` at commit 91fdb44 (the flow of commit acc6f63).
 | Equivalence of the final netlist | proved | proved in functional mode on clk, hclk and tck | `make equivalence`, final layout |
 | Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 85% (17 of 20) | `make mutants` (057947f) |
 | Coverage | 90% of lines and branches | 100% and 100%, seven unreachable branches excluded with reasons | `make coverage` (f91878b) |
-| Full sign-off | SIGNOFF PASS | no verdict: 20 checks passed in run full6, which was stopped in its routing check; routing is a listed tool fault; mutants, gatesim, rtl, power, ir, drc and lvs not reported on this layout | run full6 |
+| Full sign-off | SIGNOFF PASS | no verdict: 20 checks passed in run full6, which was stopped in its routing check; power passed in the power-ratio runs and mutants in CI; routing is a listed tool fault; gatesim, rtl, ir, drc and lvs not reported on this layout | runs full6, rest7, drc7; `make power-ratios`; CI |
 
 EQ_TAPS is 10, the value of its range nearest the planned size: each tap costs
 about 2,900 cells a channel (the 16 x 18 multiplier alone is about 10,300 um2,
