@@ -388,8 +388,10 @@ and mutants passed in the CI run of commit 91fdb44 (``make mutants``: 2 of
 2 items). Run rest7 (``--only mutants,gatesim,rtl,power,ir,drc,lvs -j 6
 --record``) started at 23:09 UTC on the same layout and run drc7 (``--only
 drc -j 4``) at 00:08 UTC. Each main process worked alone on one core for
-most of its time (rest7 from 23:36 UTC at 11 to 20 GB), and neither had
-printed a check's verdict when this record was written. In rest7's folder,
+most of its time (rest7 from 23:36 UTC at 11 to 20 GB, drc7 from 00:09 UTC
+up to 15 GB), and neither had printed a check's verdict when drc7 was
+stopped at 00:46 UTC, to keep the two from running the machine out of
+memory, or when this record was written. In rest7's folder,
 52 of the 96 bench runs of the gatesim check on the synthesized and final
 netlists had printed BENCH PASS and none had failed; the check itself had
 not reported. Gatesim, rtl, ir, drc and lvs stay in signoff/pending as not
