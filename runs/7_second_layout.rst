@@ -256,7 +256,7 @@ and the same for two status synchronizers of the IJTAG segments. At the new
 outline three chains passed from one clock tree to another right after a
 synchronizer's first stage, so the lockup latch loaded that stage. The rule
 that kept first stages off a chain's tail now holds at the end of every part
-of a chain that a lockup latch follows (commit 7e3fa84). In run final_quick
+of a chain that a lockup latch follows (commit 7e3fa84). In run full6
 on the final layout the crossings check passed 14 of 14.
 
 The fill stage laid sg13g2_fill_1 and sg13g2_fill_2 alone, 372,165 instances
