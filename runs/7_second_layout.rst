@@ -392,7 +392,7 @@ most of its time (rest7 from 23:36 UTC at 11 to 20 GB, drc7 from 00:09 UTC
 up to 15 GB), and neither had printed a check's verdict when drc7 was
 stopped at 00:46 UTC, to keep the two from running the machine out of
 memory, or when this record was written. In rest7's folder,
-52 of the 96 bench runs of the gatesim check on the synthesized and final
+70 of the 96 bench runs of the gatesim check on the synthesized and final
 netlists had printed BENCH PASS and none had failed; the check itself had
 not reported. Gatesim, rtl, ir, drc and lvs stay in signoff/pending as not
 judged, and routing as a tool fault. The next whole run has to run alone on
