@@ -398,3 +398,66 @@ not reported. Gatesim, rtl, ir, drc and lvs stay in signoff/pending as not
 judged, and routing as a tool fault. The next whole run has to run alone on
 the machine: every run of this session that had other memory-heavy jobs
 beside it was stopped.
+
+7.8 Run full7, alone on the machine
+===================================
+
+Run full7 (``signoff run signoff/kingbird.toml -j 8 --record --out
+build/signoff/full7``) started at 02:08 UTC on the same final layout, with no
+other job on the machine but a one-line memory log each minute. Its main
+process stayed between 14 and 22 GB resident, and at least 24 GB of the
+machine's 47 GB stayed free throughout. It printed, in its first 28 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        17 of 17 items passed, 21 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  placement    3 of 3 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 102 s
+    PASS  antenna      1 of 1 items passed, 274 s
+    PASS  grid         7 of 7 items passed, 685 s
+    PASS  coverage     10 of 10 items passed, 714 s
+    PASS  crossings    14 of 14 items passed, 848 s
+    PASS  equiv        6 of 6 items passed, 860 s
+    PASS  parasitics   3 of 3 items passed, 917 s
+    PASS  electrical   28 of 28 items passed, 922 s
+    PASS  corners      15 of 15 items passed, 927 s
+    PASS  slack        60 of 60 items passed, 929 s
+    PASS  macros       15 of 15 items passed, 949 s
+    PASS  exceptions   3 of 3 items passed, 1636 s
+    PASS  clocks       27 of 27 items passed, 1637 s
+    PASS  constrained  26 of 26 items passed, 1638 s
+    PASS  sdc          31 of 31 items passed, 1638 s
+
+These are the twenty checks that full6 passed, with the same counts of items.
+From about 02:35 UTC the main process ran on one core at a time (load 1.0 to
+1.3 on 15 cores): two samples of its stack, at 02:53 and 03:52 UTC, showed
+it in KLayout's flat XOR of two regions, the step in which drc and lvs first
+hold the GDS to the database ('signoff help decks'). While that step ran, the
+run's other jobs advanced only between its XORs: finished bench processes of
+gatesim stayed unreaped for half an hour, the routing check's second strip
+(its script written at 02:34 UTC) ended at 03:45 UTC, and its third (script
+written at 04:10 UTC) started at 05:15 UTC and ended at 06:23 UTC. The three
+strips found the same markers as in full6::
+
+    MARKERS 71
+    MARKERS 72
+    MARKERS 69
+
+At 07:05 UTC (18,142 s in) it printed::
+
+    FAIL  gatesim      24 of 25 items passed, 18142 s
+            fail pending/*: nothing fails under the pending row kingbird:gatesim: remove the row
+
+All 96 bench runs on the synthesized and final netlists printed BENCH PASS;
+the one failed item is the pending row, which this record removes, so
+gatesim passes on the final layout. At 07:23 UTC, when this record was
+written and the session had to land, full7 was still in the step that holds
+the GDS to the database: its drc folder was empty, and lvs, ir, rtl,
+mutants, power and record had printed nothing. The session's end stops the
+run, so runs/signoff.csv is still not written. drc, lvs, ir and rtl stay in
+signoff/pending as not judged, and routing as a tool fault. The next whole
+run needs more than five hours before drc can start: it has to begin at
+the very start of a session.

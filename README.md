@@ -33,19 +33,22 @@ that sign-off's routing check runs found 242 markers at the DEF's gcells (a
 patch stage now takes them to none at that grid and at 5.28 um, and to one
 at 4 um).
 
-Open: no whole sign-off run has ended. Run full6 on the final layout passed
-20 checks (timing, crossings, equivalence, grid and antenna among them) and
-was stopped by the machine's out-of-memory killer in its routing check,
-beside five rule-checker runs of the flow. Its routing strips found 212
-markers, which follow the rule checker's gcell grid rather than the layout
-(none at gcells of 7.2 or 5.28 um, 212 at 5.285 um, 211 of them wholly inside
-the net's own metal); the routing check is listed as a tool fault, with the
-router's check standing in until the kit's DRC deck (the drc check) reports.
-Of the checks that full6 did not reach, power passed in the three
-power-ratio runs (5 of 5 items each) and mutants in CI; gatesim, rtl, ir,
-drc and lvs were started again in run rest7, and drc alone in run drc7, and
-had printed no verdict when this was written. What is open stands in
-[signoff/pending](signoff/pending).
+Open: no whole sign-off run has ended. Run full7, alone on the machine,
+passed 21 checks on the final layout: the 20 that run full6 passed (timing,
+crossings, equivalence, grid and antenna among them) and gatesim, whose 96
+bench runs on the synthesized and final netlists all passed (its one failed
+item was its pending row, now removed; runs/7_second_layout.rst, section
+7.8). Its routing strips found
+the same 212 markers as full6's, which follow the rule checker's gcell grid
+rather than the layout (none at gcells of 7.2 or 5.28 um, 212 at 5.285 um,
+211 of them wholly inside the net's own metal); the routing check is listed
+as a tool fault, with the router's check standing in until the kit's DRC
+deck (the drc check) reports. For more than four and a half hours, full7
+ran on one core in the step that holds the GDS to the database before drc
+and lvs, and had not ended it when this session's record was written. So
+drc, lvs, ir and rtl have no verdict on this layout. Power passed in the
+three power-ratio runs (5 of 5 items each), and mutants passed in CI.
+What is open stands in [signoff/pending](signoff/pending).
 
 **RTL freeze** is declared at commit 2b12190, the last RTL change (test-mode
 gates on the scan inputs and the retimed scan enable of the falling-edge
@@ -77,7 +80,7 @@ the output of `make final` at commit 91fdb44 (the flow of commit acc6f63).
 | Equivalence of the final netlist | proved | proved in functional mode on clk, hclk and tck | `make equivalence`, final layout |
 | Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 85% (17 of 20) | `make mutants` (057947f) |
 | Coverage | 90% of lines and branches | 100% and 100%, seven unreachable branches excluded with reasons | `make coverage` (f91878b) |
-| Full sign-off | SIGNOFF PASS | no verdict: 20 checks passed in run full6, which was stopped in its routing check; power passed in the power-ratio runs and mutants in CI; routing is a listed tool fault; gatesim, rtl, ir, drc and lvs not reported on this layout | runs full6, rest7, drc7; `make power-ratios`; CI |
+| Full sign-off | SIGNOFF PASS | no verdict: 21 checks passed in run full7 (gatesim among them, once its pending row is removed), which was still holding the GDS to the database for drc and lvs when recorded; power passed in the power-ratio runs and mutants in CI; routing is a listed tool fault; rtl, ir, drc and lvs not reported on this layout | run full7; `make power-ratios`; CI |
 
 EQ_TAPS is 10, the value of its range nearest the planned size: each tap costs
 about 2,900 cells a channel (the 16 x 18 multiplier alone is about 10,300 um2,
@@ -107,7 +110,7 @@ to the final layout and GDS (the patch stage over the rule checker's markers
 included), the early sign-off on the placed DEF, the
 floorplan check, and on the final netlist the scan-shift, four-state, MBIST,
 equivalence and clock-tree checks. `.ci/run` installs what it needs and
-calls it. The full sign-off (`make signoff`, more than four hours on this
+calls it. The full sign-off (`make signoff`, more than five hours on this
 machine), the power ratios (`make power-ratios`, three sign-off power runs)
 and the static drop at 1.25 times full load (`make ir-drop`, after the power
 ratios) run outside CI.
