@@ -1,17 +1,16 @@
 # ==============================================================================
 #  write_gds.tcl
-#  laypnr GDS of the final layout
+#  laypnr GDS of the final layout, standard cells only
 # ==============================================================================
 
-# Sourced by flow/6_final.tcl. The SRAMs' bit-cell edge, corner and tap cells
-# are empty in the kit's GDS, so they may have no layout.
+# Sourced by flow/6_final.tcl. The SRAM cells are written empty and filled by
+# scripts/merge_gds.py, each from its own kit file: given the three SRAM files
+# at once, write_gds joins their inner cells of the same name, and each SRAM
+# then held the shapes of all three (191,705,360 shapes flat in the 512x32
+# memory of the GDS of commit 91fdb44, against 2,616,882 in its file).
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
-set srams    $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 
 write_gds -tech $platform/sg13g2.lyt \
-    -allow_empty {RM_IHPSG13_1P_BITKIT_16x2_.*} \
-    -cells [list $platform/gds/sg13g2_stdcell.gds \
-                 $srams/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
-                 $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
-                 $srams/RM_IHPSG13_1P_256x16_c2_bm_bist.gds] \
-    $env(RESULTS)/final.gds
+    -allow_empty {RM_IHPSG13_1P_(512x32|256x32|256x16)_c2_bm_bist} \
+    -cells [list $platform/gds/sg13g2_stdcell.gds] \
+    $env(RESULTS)/final_cells.gds
