@@ -110,12 +110,21 @@ $(RESULTS)/5_4_patch.def: $(RESULTS)/5_3_repair.def flow/5_4_patch.sh scripts/ro
 	bash flow/5_4_patch.sh $(RESULTS) "$(RULE_CHECK_RUN)" "$(REROUTE_RUN)" > $(LOGS)/5_4_patch.log 2>&1 || (tail -20 $(LOGS)/5_4_patch.log; exit 1)
 	grep "^patch:" $(LOGS)/5_4_patch.log
 
-$(RESULTS)/final.gds: $(RESULTS)/5_4_patch.def flow/6_final.tcl tools/write_gds.tcl tools/route_check.tcl
+$(RESULTS)/final_cells.gds: $(RESULTS)/5_4_patch.def flow/6_final.tcl tools/write_gds.tcl tools/route_check.tcl
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/6_final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
 	@count=$$(grep -c "violation type" $(RESULTS)/reports/6_final_drc.rpt); \
 	    echo "router violations on the final layout: $$count ($(RESULTS)/reports/6_final_drc.rpt)"; \
 	    test "$$count" -eq 0
+
+# The SRAM layouts go in from the kit's files, one memory at a time; the script
+# fails unless each memory cell then equals its file.
+SRAM_GDS := $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist, \
+              $(macro)=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+
+$(RESULTS)/final.gds: $(RESULTS)/final_cells.gds scripts/merge_gds.py
+	python3 scripts/merge_gds.py --cells $< --top kingbird --out $@ $(SRAM_GDS) > $(LOGS)/6_merge.log 2>&1 || (cat $(LOGS)/6_merge.log; exit 1)
+	grep "merge_gds:" $(LOGS)/6_merge.log
 
 # ------------------------------------------------------------------------------
 #  Picture
