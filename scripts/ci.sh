@@ -39,6 +39,7 @@ step unit_carrier   bash tests/unit/carrier/run.sh
 step unit_control   bash tests/unit/control/run.sh
 step unit_infra     bash tests/unit/infra/run.sh
 step mbist_fault    bash tests/mbist_fault/run.sh
+step gds_merge      python3 -m pytest -q tests/gds_merge
 
 # sign-off of the sources
 step bench       make bench
