@@ -644,3 +644,29 @@ What the verdict leaves out, as the run's notes say:
   the kit's layouts, compared with their files and not checked inside.
 - ir is static, with ideal supplies at the six taps of each rail.
 - power leaves out glitch power (activity from a run without cell delays).
+
+7.11 A clean checkout rebuilt and signed off: run full10
+========================================================
+
+A clone of commit b847dce in a new folder ran ``bash .ci/run`` with an empty
+HOME: 29 passed, 0 failed in 57 minutes (the whole flow from synthesis to
+the merged GDS among them). Its final DEF has the same SHA-256 (f3fc48b1...)
+as the DEF of runs full8 and full9. Run full10 (``signoff run
+signoff/kingbird.toml -j 8 --out build/signoff/full10``, without
+``--record``) then ran in that clone, on the layout that CI had built::
+
+    PASS  slack        60 of 60 items passed, 609 s
+    PASS  routing      6 of 6 items passed, 1260 s
+    PASS  lvs          12 of 12 items passed, 1621 s
+    PASS  gatesim      24 of 24 items passed, 1762 s
+    PASS  ir           2 of 2 items passed, 1849 s
+    PASS  drc          3 of 3 items passed, 2054 s
+    PASS  rtl          7 of 7 items passed, 3642 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kingbird: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+(every other check as in full9). The record check held the run's figures to
+runs/signoff.csv and found them within its bounds. The lock check was not
+applicable there: the clone's folder has no copy of the locked limits beside
+it to compare with; in full9, on the project's own checkout, lock passed (2
+of 2 items).

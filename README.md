@@ -45,14 +45,18 @@ Open, and listed plainly:
   NAME[ELEMENT][BIT], the check's RTL reader a flat index). Those RTL
   registers are listed under `[[retimed]]` in signoff/kingbird.toml with
   that reason, and what they feed rests on the check's random runs, in
-  which 1,578 of those registers (the equalizer outputs among them) never
-  changed: the rtl check gives no evidence on them. The evidence there is
+  which 1,578 of the registers that they feed (the equalizer outputs
+  `eq_q` among them) never changed: the rtl check gives no evidence on
+  them. The evidence there is
   the equivalence tool's proof of the final netlist against the RTL
   (`make equivalence`, in CI) and the gate-level bench runs.
 - The kit's extra DRC rules are left out, as at a release of over 10,000
   cells, and density is not checked; the ir check is static.
 - The design is about 27% above the planned 105,000 cells (below).
-- The record check compared nothing yet: full9 wrote runs/signoff.csv.
+
+A clean checkout of commit b847dce, rebuilt by `.ci/run` (29 passed, 0
+failed) and signed off in run full10, also gave SIGNOFF PASS, its record
+check holding all 19 figures to runs/signoff.csv (section 7.11).
 
 **RTL freeze** is declared at commit 2b12190, the last RTL change (test-mode
 gates on the scan inputs and the retimed scan enable of the falling-edge
