@@ -100,3 +100,21 @@ max = 8.0
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 24
+
+# outline fixed at RTL freeze: 2,760 x 1,840 um, 3:2, routed cells at 62%
+[[goal]]
+figure = "die_area_um2"
+min = 5078399
+max = 5078401
+
+# supply taps fixed by the chip: three on the south edge and three on the
+# north edge at x = W/6, W/2 and 5W/6, VDD 20 um west and VSS 20 um east of each
+[power]
+sources.VDD = [
+    ["TopMetal1",  440.0,    5.0], ["TopMetal1", 1360.0,    5.0], ["TopMetal1", 2280.0,    5.0],
+    ["TopMetal1",  440.0, 1835.0], ["TopMetal1", 1360.0, 1835.0], ["TopMetal1", 2280.0, 1835.0],
+]
+sources.VSS = [
+    ["TopMetal1",  480.0,    5.0], ["TopMetal1", 1400.0,    5.0], ["TopMetal1", 2320.0,    5.0],
+    ["TopMetal1",  480.0, 1835.0], ["TopMetal1", 1400.0, 1835.0], ["TopMetal1", 2320.0, 1835.0],
+]

@@ -189,16 +189,3 @@ workload = "$workload"
 # Outside it lie reset, configuration and the memory reads that check a run.
 from_ns = "power_from_ns"
 to_ns   = "power_to_ns"
-
-# The six taps of each rail on TopMetal1 (specification, power grid): three on
-# the south edge and three on the north edge at x = W/6, W/2 and 5W/6 of the
-# 2,760 um die, VDD 20 um west and VSS 20 um east of each, at the middle of
-# the 10 um pin on the spine's end.
-sources.VDD = [
-    ["TopMetal1",  440.0,    5.0], ["TopMetal1", 1360.0,    5.0], ["TopMetal1", 2280.0,    5.0],
-    ["TopMetal1",  440.0, 1835.0], ["TopMetal1", 1360.0, 1835.0], ["TopMetal1", 2280.0, 1835.0],
-]
-sources.VSS = [
-    ["TopMetal1",  480.0,    5.0], ["TopMetal1", 1400.0,    5.0], ["TopMetal1", 2320.0,    5.0],
-    ["TopMetal1",  480.0, 1835.0], ["TopMetal1", 1400.0, 1835.0], ["TopMetal1", 2320.0, 1835.0],
-]
