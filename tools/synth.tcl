@@ -68,10 +68,13 @@ set_keep_registers
 # its unit in its name, so that layout can place each channel in its region.
 set_keep_hierarchy -all -across
 
+# Each bit of an unpacked array is named by its place in the whole array
+# (history[80] for history[0][0][0] of a [2][3] array of 16 bits), the way
+# the register-level check against the RTL reads the array.
 if {$eq_taps eq "default"} {
-    read_rtl -top kingbird {*}$rtl_files
+    read_rtl -top kingbird -arrays registers {*}$rtl_files
 } else {
-    read_rtl -top kingbird -parameter EQ_TAPS=$eq_taps {*}$rtl_files
+    read_rtl -top kingbird -arrays registers -parameter EQ_TAPS=$eq_taps {*}$rtl_files
 }
 link_design kingbird
 
