@@ -983,10 +983,17 @@ with the taps as the only sources. At the planning estimate of 136 mW full load
 --------------------
 
 Full load is both channels tracking 256-QAM at full rate, adapting and writing
-history. Idle is the clock running with no valid input, and its standard-cell
-power must be at most 15% of full load, with no SRAM enabled. Partial load is
-channel 0 tracking with adaptation frozen and channel 1 disarmed, and its power
-must be at most 55% of full load. A disarmed channel's gates are all closed,
+history. Idle is the clock running with no valid input. Partial load is
+channel 0 tracking with adaptation frozen and channel 1 disarmed. Each load is
+a run of the sign-off power check on the final layout with the testbench's
+activity, and both budgets are set on standard-cell power, which is the total
+of that check less its macro power. The idle ratio is the standard-cell power
+of the idle run over that of the full-load run, and it must be at most 15%. The
+partial-load ratio is formed in the same way from the partial run, and it must
+be at most 55%. No SRAM may be enabled in idle. The enables are counted from
+each SRAM's internal power in the idle run, and an SRAM counts as enabled when
+that is above 1 uW, because a macro whose clock gate stays closed has leakage
+alone. A disarmed channel's gates are all closed,
 frozen adaptation keeps the update gate closed and holds the multiplier
 operands, and missing samples close every gate of a channel but the input gate.
 

@@ -6,10 +6,13 @@
 """Runs the sign-off power check three times, side by side, on the final
 layout, with the bench's workload, idle and partial runs as the activity
 (same corner, same tool), and holds the results to the specification's
-limits: idle power at most 15% and partial-load power at most 55% of
-full-load power, and no SRAM enabled in idle. An SRAM counts as enabled when
-its internal power in the idle run is above 1 uW, since a macro whose clock
-gate stays closed has leakage alone.
+limits: idle standard-cell power at most 15% and partial-load standard-cell
+power at most 55% of full-load standard-cell power, and no SRAM enabled in
+idle. Standard-cell power is the power check's total less its macro power,
+in all three runs, so the SRAMs' read and write power in full load does not
+enlarge the denominator. An SRAM counts as enabled when its internal power in
+the idle run is above 1 uW, since a macro whose clock gate stays closed has
+leakage alone.
 """
 
 import argparse
@@ -25,6 +28,7 @@ IDLE_LIMIT    = 0.15
 PARTIAL_LIMIT = 0.55
 ENABLED_MW    = 0.001
 SRAM_PREFIX   = "RM_IHPSG13_"
+SRAM_COUNT    = 15
 
 
 def fail(message):
@@ -35,8 +39,11 @@ def fail(message):
 def find_figure(report, name):
     if name in report.get("figures", {}):
         return report["figures"][name]
-    power = report.get("checks", {}).get("power", {})
-    return power.get("figures", {}).get(name)
+    power  = report.get("checks", {}).get("power", {})
+    figure = power.get("figures", {}).get(name)
+    if isinstance(figure, dict):
+        return figure.get("value")
+    return figure
 
 
 def start_power(config, out_dir, name, workload, results, jobs):
@@ -53,12 +60,25 @@ def read_power(out_dir, name, workload):
     report_path = out / "report.json"
     if not report_path.exists():
         fail(f"the {name} run wrote no {report_path}; see {out_dir / (name + '.log')}")
-    report = json.loads(report_path.read_text())
+    try:
+        report = json.loads(report_path.read_text())
+    except ValueError as error:
+        fail(f"{report_path} is not JSON: {error}")
     status = report.get("checks", {}).get("power", {}).get("status", "missing")
-    power  = find_figure(report, "power_mw")
-    if power is None:
-        fail(f"the {name} run ({workload}) gives no power_mw; power check {status}")
-    return float(power), status, out
+
+    figures = {}
+    for figure in ("power_mw", "macro_power_mw"):
+        value = find_figure(report, figure)
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            fail(f"the {name} run ({workload}) gives no {figure}; power check {status}")
+        figures[figure] = float(value)
+    power = figures["power_mw"]
+    macro = figures["macro_power_mw"]
+
+    # Standard cells only
+    if macro < 0.0 or macro > power:
+        fail(f"the {name} run gives macro_power_mw {macro} outside 0 to power_mw {power}")
+    return power, macro, power - macro, status, out
 
 
 def column(header, *words):
@@ -88,12 +108,15 @@ def enabled_srams(power_dir):
     for row in rows[1:]:
         if len(row) <= max(name, master, internal) or not row[master].startswith(SRAM_PREFIX):
             continue
-        internal_mw = float(row[internal]) * unit
+        try:
+            internal_mw = float(row[internal]) * unit
+        except ValueError:
+            fail(f"{table} gives {row[name]} an internal power of {row[internal]!r}")
         srams.append(row[name])
         if internal_mw > ENABLED_MW:
             enabled.append((row[name], internal_mw))
-    if not srams:
-        fail(f"{table} lists no SRAM")
+    if len(srams) != SRAM_COUNT:
+        fail(f"{table} lists {len(srams)} SRAMs, not the design's {SRAM_COUNT}")
     return srams, enabled
 
 
@@ -123,31 +146,33 @@ def main():
             run.wait()
     results = {name: read_power(args.out, name, workload) for name, workload in RUNS.items()}
 
-    full = results["full"][0]
+    full = results["full"][2]
     if full <= 0.0:
-        fail(f"full-load power is {full} mW")
-    idle_ratio    = results["idle"][0] / full
-    partial_ratio = results["partial"][0] / full
-    srams, enabled = enabled_srams(results["idle"][2])
+        fail(f"full-load standard-cell power is {full} mW")
+    ratios = {"full": 1.0, "idle": results["idle"][2] / full, "partial": results["partial"][2] / full}
+    limits = {"full": "", "idle": f"{IDLE_LIMIT:.0%}", "partial": f"{PARTIAL_LIMIT:.0%}"}
+    srams, enabled = enabled_srams(results["idle"][4])
 
-    print(f"{'run':<8} {'workload':<14} {'power mW':>9} {'of full':>8} {'limit':>6}  power check")
-    print(f"{'full':<8} {RUNS['full']:<14} {full:9.3f} {1.0:8.1%} {'':>6}  {results['full'][1]}")
-    print(f"{'idle':<8} {RUNS['idle']:<14} {results['idle'][0]:9.3f} {idle_ratio:8.1%} "
-          f"{IDLE_LIMIT:6.0%}  {results['idle'][1]}")
-    print(f"{'partial':<8} {RUNS['partial']:<14} {results['partial'][0]:9.3f} {partial_ratio:8.1%} "
-          f"{PARTIAL_LIMIT:6.0%}  {results['partial'][1]}")
+    # Totals and ratios
+    print(f"{'run':<8} {'workload':<14} {'power mW':>9} {'macro mW':>9} {'cells mW':>9} "
+          f"{'of full':>8} {'limit':>6}  power check")
+    for name, (power, macro, cells, status, _) in results.items():
+        print(f"{name:<8} {RUNS[name]:<14} {power:9.3f} {macro:9.3f} {cells:9.3f} "
+              f"{ratios[name]:8.1%} {limits[name]:>6}  {status}")
+    print("of full is cells mW over the full run's cells mW")
     print(f"idle SRAMs enabled: {len(enabled)} of {len(srams)} (limit 0)")
     for name, internal_mw in enabled:
         print(f"  {name}: internal {internal_mw:.4f} mW")
 
     faults = []
-    if idle_ratio > IDLE_LIMIT:
-        faults.append(f"idle {idle_ratio:.1%} of full load")
-    if partial_ratio > PARTIAL_LIMIT:
-        faults.append(f"partial {partial_ratio:.1%} of full load")
+    if ratios["idle"] > IDLE_LIMIT:
+        faults.append(f"idle standard-cell power {ratios['idle']:.1%} of full load (limit {IDLE_LIMIT:.0%})")
+    if ratios["partial"] > PARTIAL_LIMIT:
+        faults.append(f"partial standard-cell power {ratios['partial']:.1%} of full load "
+                      f"(limit {PARTIAL_LIMIT:.0%})")
     if enabled:
         faults.append(f"{len(enabled)} SRAMs enabled in idle")
-    for name, (_, status, _) in results.items():
+    for name, (_, _, _, status, _) in results.items():
         if status != "pass":
             faults.append(f"the {name} run's power check is {status}")
     if faults:
