@@ -932,6 +932,44 @@ IJTAG                   south        east end
 scan and test_mode      south        east end
 ======================  ===========  ===========================================
 
+7.4 Spare cells
+---------------
+
+Spare cells let a late fix be made in the metal layers alone. They make up
+about 1% of the design's cells, in groups of two rows that each hold the
+cells below. A group's gates cover the usual small fixes (an inverted or
+gated enable, a swapped select, a retimed bit), and its flip-flops are scan
+flip-flops, so that an added register can join a chain.
+
+==================  =====  =============================================
+Cell                Count  Use
+==================  =====  =============================================
+sg13g2_inv_2        4      inversion, buffering
+sg13g2_nand2_2      4      gating, and with the inverters AND and OR
+sg13g2_nor2_2       4      gating, and with the inverters AND and OR
+sg13g2_mux2_2       2      selection
+sg13g2_sdfrbpq_1    2      added register, with scan and reset
+sg13g2_tielo        6      input tie-off, at most eight inputs each
+==================  =====  =============================================
+
+The count of groups is 1% of the synthesized cells over the 22 cells of a
+group, 61 groups at 133,875 cells. The groups stand on a square lattice whose
+pitch spreads that count over the free core (3.0 mm2 outside the macros,
+keep-outs, SRAM port bands and channel blockages), 222 um, so that a fix
+anywhere in the core is within about 160 um of a group. The lattice is
+symmetric about the centre line, as the channels are. A lattice point that
+falls on a macro or blockage moves its group along the row, then two rows up
+or down, so the lattice holds 68 groups (1,496 cells): 27 in each channel's
+region, where they join the channel's placement group, and 14 among the
+shared units.
+
+Every input is tied low, the flip-flops' clock, reset, scan enable and scan
+data included, and every output is left open. The spares are placed by their
+own stage after the floorplan and fixed there. Gates and tie cells are kept
+from repair. The flip-flops are left free, since the clock tree builder stops
+on a register that is kept from repair, and they are left off the scan
+chains.
+
 8. Clock tree
 =============
 

@@ -5,7 +5,7 @@
 
 source flow/libraries.tcl
 
-read_db $env(RESULTS)/2_floorplan.odb
+read_db $env(RESULTS)/2_1_spares.odb
 read_sdc constraints/func.sdc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 

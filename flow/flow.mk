@@ -13,10 +13,11 @@ LOGS        := $(RESULTS)/logs
 
 export RESULTS
 
-.PHONY: synth floorplan global-place scan place cts global-route route repair patch final picture early check-floorplan route-markers
+.PHONY: synth floorplan spares global-place scan place cts global-route route repair patch final picture early check-floorplan route-markers
 
 synth:        $(RESULTS)/1_synth.v
 floorplan:    $(RESULTS)/2_floorplan.def
+spares:       $(RESULTS)/2_1_spares.def
 global-place: $(RESULTS)/3_1_global_place.def
 scan:         $(RESULTS)/3_2_scan.def
 place:        $(RESULTS)/3_place.def
@@ -37,7 +38,7 @@ $(RESULTS)/1_synth.v: design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
 	grep -E "FLOW-040|PROOF-001" $(LOGS)/1_synth.log
 
 # ------------------------------------------------------------------------------
-#  Floorplan, scan swap and power grid
+#  Floorplan, scan swap, power grid and spare cells
 # ------------------------------------------------------------------------------
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/1_synth.v flow/2_floorplan.tcl flow/libraries.tcl tools/layout_options.tcl flow/scan_swap.tcl \
@@ -45,11 +46,16 @@ $(RESULTS)/2_floorplan.def: $(RESULTS)/1_synth.v flow/2_floorplan.tcl flow/libra
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/2_floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; exit 1)
 
+$(RESULTS)/2_1_spares.def: $(RESULTS)/2_floorplan.def flow/2_1_spares.tcl
+	mkdir -p $(LOGS)
+	$(LAYOUT_RUN) flow/2_1_spares.tcl > $(LOGS)/2_1_spares.log 2>&1 || (tail -20 $(LOGS)/2_1_spares.log; exit 1)
+	grep "^spares:" $(LOGS)/2_1_spares.log
+
 # ------------------------------------------------------------------------------
 #  Placement and scan
 # ------------------------------------------------------------------------------
 
-$(RESULTS)/3_1_global_place.def: $(RESULTS)/2_floorplan.def flow/3_1_global_place.tcl
+$(RESULTS)/3_1_global_place.def: $(RESULTS)/2_1_spares.def flow/3_1_global_place.tcl
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/3_1_global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1 || (tail -20 $(LOGS)/3_1_global_place.log; exit 1)
 

@@ -134,8 +134,10 @@ if {[llength $scan_en_fall_reg] != 1} {
 [$scan_en_fall_reg findITerm SCD] disconnect
 [$scan_en_fall_reg findITerm SCD] connect [[$block findBTerm scan_en] getNet]
 
+# Spare flip-flops, their inputs tied low, stay off the chains.
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] || $inst eq $scan_en_fall_reg} {
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] || $inst eq $scan_en_fall_reg
+        || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock_net [[$inst findITerm CLK] getNet]

@@ -202,15 +202,23 @@ def main():
         output.write("\n".join(lines) + "\n")
 
     # Every scan flip-flop is on a chain, but the register that retimes
-    # scan_en for the falling-edge registers, which steers the chains.
+    # scan_en for the falling-edge registers, which steers the chains, and
+    # the spare flip-flops.
     on_chains = set()
     for chain in range(CHAINS):
         on_chains.update(name for name, _ in trace(netlist, chain)[0])
+    spares = sorted(name for name, (master, _) in netlist.cells.items()
+                    if SCAN_FLOP.match(master) and name.startswith("spare_"))
     off_chains = sorted(name for name, (master, _) in netlist.cells.items()
                         if SCAN_FLOP.match(master) and name not in on_chains
-                        and not name.startswith("scan_en_retimed"))
+                        and not name.startswith("scan_en_retimed") and not name.startswith("spare_"))
+    spares_on_chains = [name for name in spares if name in on_chains]
     scan_flops = sum(1 for master, _ in netlist.cells.values() if SCAN_FLOP.match(master))
-    print(f"scan chains: {scan_flops} scan flip-flops in the netlist, {len(off_chains)} on no chain")
+    print(f"scan chains: {scan_flops} scan flip-flops in the netlist, {len(spares)} of them spares, "
+          f"{len(off_chains)} others on no chain")
+    if spares_on_chains:
+        print(f"scan chains: FAIL, spare flip-flops on a chain: {', '.join(spares_on_chains[:5])}")
+        return 1
     if off_chains:
         print(f"scan chains: on no chain: {', '.join(off_chains[:5])}" + (" ..." if len(off_chains) > 5 else ""))
 
