@@ -54,8 +54,23 @@ mutants:
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff/coverage
 
+# The whole sign-off: the level rebuilt to its final layout and GDS, the
+# command under the release bars, then the project's own checks. Every part
+# runs, and the target fails if any of them fails.
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_OUT    ?= build/signoff/release
+PROJECT_CHECKS := check-floorplan clock-tree-check power-ratios ir-drop scan-shift four-state mbist-netlist equivalence
+
 signoff:
-	$(SIGNOFF)
+	$(MAKE) final
+	@failed=""; \
+	$(SIGNOFF) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	for check in $(PROJECT_CHECKS); do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS, sign-off and $(words $(PROJECT_CHECKS)) project checks"
 
 # ------------------------------------------------------------------------------
 #  Continuous integration
