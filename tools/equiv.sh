@@ -74,7 +74,8 @@ fi
 # ------------------------------------------------------------------------------
 
 # scan_out is taken off both sides, as the netlist drives it from the
-# stitched chains, which the RTL ties off.
+# stitched chains, which the RTL ties off. Bits of unpacked arrays are named
+# over the whole array, as synthesis names them (read_rtl -arrays registers).
 parameters=()
 if [ "$eq_taps" != default ]; then
     parameters=(-G "EQ_TAPS=$eq_taps")
@@ -84,7 +85,7 @@ if ! gatesyn ref --top kingbird "${parameters[@]}" \
         --lib "$srams/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib" \
         --lib "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
         --lib "$srams/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib" \
-        --remove-port scan_out --threads 4 \
+        --remove-port scan_out --names flat --threads 4 \
         --findings "$work/reference.findings" \
         -o "$work/in/reference.v" "${rtl_files[@]}" > "$work/reference.log" 2>&1; then
     tail -5 "$work/reference.log"
