@@ -55,27 +55,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Synthesis names each bit of an unpacked array NAME[ELEMENT][BIT] (and keeps
-# the array's name where the RTL reads a slice of it through another net),
-# while the rtl check reads the RTL's arrays as one flat vector: in run full8
-# it paired none of these registers (4,612 on each side) and failed the 1,583
-# registers that they feed. They are neither moved nor recoded. The final
-# netlist is proved equal to the RTL, registers free, in functional mode on
-# clk, hclk and tck by the equivalence tool (make equivalence, in CI).
-[[retimed]]
-registers = ["hist_event_index",
-             "u_ch*.u_equalizer.error_fifo_i", "u_ch*.u_equalizer.error_fifo_q",
-             "u_ch*.u_equalizer.g_tap*.product_low", "u_ch*.u_equalizer.g_tap*.previous_i",
-             "u_ch*.u_equalizer.g_tap*.previous_q", "u_ch*.u_equalizer.group_sum",
-             "u_ch*.u_equalizer.line_i", "u_ch*.u_equalizer.line_q", "u_ch*.u_equalizer.product",
-             "u_ch*.u_equalizer.read_index", "u_ch*.u_equalizer.tap_i", "u_ch*.u_equalizer.tap_q",
-             "u_ch*.u_timing.cubic_product", "u_ch*.u_timing.history", "u_ch*.u_timing.linear_product",
-             "u_ch*.u_timing.loop_output", "u_ch*.u_timing.quadratic_product", "u_ch*.u_timing.quadratic_x",
-             "u_ch*.u_timing.ted_difference", "u_ch*.u_timing.ted_mid", "u_ch*.u_timing.ted_previous",
-             "u_ch*.u_timing.w0", "u_ch*.u_timing.w1", "u_ch*.u_timing.w3",
-             "u_trigger.log_event", "u_trigger.qual_event", "u_trigger.queue_event"]
-reason = "not retimed: the bits of unpacked arrays carry NAME[ELEMENT][BIT] in the synthesized netlist and a flat index in the rtl check's reading of the RTL, so the check pairs none of them; the equivalence tool proves the final netlist equal to the RTL with registers free"
-
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
