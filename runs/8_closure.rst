@@ -1,0 +1,209 @@
+.. ============================================================================
+.. 8_closure.rst
+.. Closure layout with spare cells, and its sign-off
+.. ============================================================================
+
+===============================================
+8. Closure layout: spare cells and array names
+===============================================
+
+The closure layout is ``make final`` with the flow of commit 7ccb2a2 on the
+synthesis of commit ee38306, at the RTL of the freeze (2b12190) and the
+outline of 2,760 x 1,840 um. It differs from the second layout in two ways.
+Synthesis names each bit of an unpacked array by its place in the whole
+array, and a stage after the floorplan places 68 groups of spare cells.
+Figures without a run named below are those of this layout, whose final DEF
+has the SHA-256 81cb2d1a12bedc35...
+
+8.1 Register names of unpacked arrays
+=====================================
+
+In run full8 the sign-off rtl check paired none of the bits of unpacked
+arrays. Synthesis named them by element and bit::
+
+    u_ch0.u_timing.history[0][0][0]        (netlist)
+    u_ch0.u_timing.history[95]             (the check's reading of the RTL)
+
+The check reads an array ``logic signed [15:0] history [2][3]`` as one
+vector of 96 bits with element [0][0] in the top 16, so history[0][0][0] is
+bit 80. A small module with arrays of ascending and descending ranges, read
+both ways, gave the same order in synthesis's whole-array naming (``-arrays
+registers``) as in the check's reading, bit for bit. Commit ee38306 reads
+the RTL that way. Of the 14,023 registers of the new netlist, 6 have no name
+of the check's reading of the RTL (``filter_step``, ``overrun_pipe`` and
+``read_valid`` of each equalizer, which that reading optimizes away), against
+4,612 before. The netlist has the same registers and 133,875 cells
+(133,829 before).
+
+The equivalence proof of ``make equivalence`` then ran out of time with no
+answer: its reference still named the bits by element, and 1,960 registers
+had no partner::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted ...
+    diagnosis: 1960 registers have no partner
+
+Commit dac119d writes the reference with the same names, and the proof
+passes in 82 s.
+
+8.2 Spare cells
+===============
+
+Stage ``flow/2_1_spares.tcl`` (commit 7ccb2a2) places 68 groups of 22 cells
+on a lattice of 222 um pitch, as the design specification derives in section
+7.4. It printed::
+
+    spares: 133875 cells, 3006800 um2 free, 61 groups of 22 cells planned, pitch 222.0 um
+    spares: 68 groups, 1496 cells (1.12% of 133875): 27 in channel 0, 27 in channel 1, 14 shared
+
+The placer's tie repair left the spares' tie cells as they were (it keeps
+ties with loads under dont-touch), and every stage kept all 1,496 cells. The
+stitch left the 136 spare flip-flops off the chains::
+
+    scan stitch: 14022 flip-flops in 16 chains, 6 lockup latches
+    scan chains: 14159 scan flip-flops in the netlist, 136 of them spares, 0 others on no chain
+
+The early sign-off on the placed DEF (``--early``, run early_s6) passed lock,
+constrained, exceptions and sdc with 143,210 timed endpoints, as before:
+the spare flip-flops, clocked by a tie cell, add no endpoint. The structure
+check asked for no entry for them.
+
+8.3 Layout
+==========
+
+The flow ran in 38 minutes from synthesis to the merged GDS. The table below
+compares the flow's own timing of the closure layout with the second layout.
+
+=====================================  ===============  ===============
+Figure                                 second layout    closure layout
+=====================================  ===============  ===============
+placed setup WNS, slow                 +0.367 ns        +0.301 ns
+global route setup WNS (estimate)      -0.097 ns        -2.324 ns
+final setup WNS, slow (flow)           +0.302 ns        +0.219 ns
+final hold WNS, fast (flow)            +0.076 ns        +0.086 ns
+standard cells, fill excluded          149,150          150,172
+cell area                              2,240,474 um2    2,267,082 um2
+utilization (plan's definition)        62.2%            63.0%
+router violations                      0                0
+markers left by the patch stage        1                7
+=====================================  ===============  ===============
+
+The global route's estimate of -2.3 ns is the estimate's usual excess on the
+equalizer's product paths; repair on the routed layout met it, as the table
+shows. The seven markers left after the patch stage's eight rounds are
+same-net spacing markers of OpenROAD's rule checker at its finer gcell
+grids; sign-off's routing check found no violation (section 8.4).
+
+8.4 Run full11
+==============
+
+Run full11 (``signoff run signoff/kingbird.toml --record -j 8 --out
+build/signoff/full11``, commit dac119d with the ``[[retimed]]`` entry
+removed) took 34 minutes. A release run can't record, so it ran without
+``--release``. It printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        17 of 17 items passed, 17 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  placement    3 of 3 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 95 s
+    PASS  grid         7 of 7 items passed, 139 s
+    PASS  antenna      1 of 1 items passed, 144 s
+    PASS  coverage     10 of 10 items passed, 183 s
+    PASS  crossings    14 of 14 items passed, 323 s
+    PASS  equiv        6 of 6 items passed, 386 s
+    PASS  parasitics   3 of 3 items passed, 568 s
+    PASS  electrical   28 of 28 items passed, 570 s
+    PASS  corners      15 of 15 items passed, 575 s
+    PASS  slack        60 of 60 items passed, 576 s
+    PASS  sdc          31 of 31 items passed, 985 s
+    PASS  power        5 of 5 items passed, 1278 s
+    PASS  lvs          12 of 12 items passed, 1357 s
+    PASS  ir           2 of 2 items passed, 1809 s
+    PASS  drc          3 of 3 items passed, 1861 s
+    PASS  mutants      2 of 2 items passed, 1974 s
+    PASS  rtl          7 of 7 items passed, 2005 s
+            note: not a full proof: 2087 of 44362 compare points rest on 20000 random cycles
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kingbird: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The rtl check now pairs every register of the arrays. With no
+``[[retimed]]`` entry it proved 11,950 of 14,037 registers' next states, all
+77 outputs, every clock, reset and macro input, and found no difference in
+64 random runs of 20,000 cycles. The 2,087 points on random cycles are
+products and sums that the proof does not settle (``detector_i_by_q`` of the
+carrier loops and the like). In run full9 the check left 1,578 registers
+without evidence, the equalizer outputs among them. The goals check holds
+the locked die area (5,078,400 um2) and the taps come from the locked
+limits.
+
+Slack by mode and corner, in ns (setup and hold over all register paths,
+TNS 0 everywhere):
+
+=====  ========================  ========================  ========================
+Mode   slow_1p08V_125C           typ_1p20V_25C             fast_1p32V_m40C
+=====  ========================  ========================  ========================
+func   setup +0.019, hold +0.218  setup +3.014, hold +0.128  setup +3.580, hold +0.073
+shift  setup +9.322, hold +0.218  setup +13.655, hold +0.128  setup +16.022, hold +0.073
+bist   setup +0.019, hold +0.218  setup +3.014, hold +0.128  setup +3.580, hold +0.078
+=====  ========================  ========================  ========================
+
+The worst setup path runs from ``g_tap[2].product_low[22]`` to
+``tap_q[174]`` of channel 1's equalizer. Other figures of the run: drc 0
+markers of 590 rules (extra rules off, density not checked); lvs 0 opens,
+shorts and port faults over 290,997 instances, 150,767 nets and 264 ports;
+routing 0 violations, shorts and opens over 149,677 signal nets; static drop
+at full load VDD 1.292% (15.5 mV), VSS 1.207% (14.5 mV), limit 1.6%; power
+159.66 mW, of which 0.57 mW in the SRAMs.
+
+8.5 Project checks
+==================
+
+The project checks ran on the closure layout beside and after run full11.
+``make clock-tree-check`` printed, for the functional mode (shift and bist
+gave the same insertion and skew, over 14,059 and 13,729 sinks)::
+
+    clock tree: func  slow  13729 sinks  30 SRAM pins  insertion  2.880 ns  min  2.494 ns  skew  0.386 ns  pass
+    clock tree: func  typ   13729 sinks  30 SRAM pins  insertion  1.859 ns  min  1.601 ns  skew  0.258 ns  pass
+    clock tree: func  fast  13729 sinks  30 SRAM pins  insertion  1.272 ns  min  1.091 ns  skew  0.181 ns  pass
+
+``make power-ratios`` now forms both ratios on standard-cell power, the
+power check's total less its macro power (design specification, section
+9.2)::
+
+    run      workload        power mW  macro mW  cells mW  of full  limit  power check
+    full     test=workload    159.659     0.569   159.090   100.0%         pass
+    idle     test=idle         13.118     0.002    13.116     8.2%    15%  pass
+    partial  test=partial      65.544     0.274    65.270    41.0%    55%  pass
+    idle SRAMs enabled: 0 of 15 (limit 0)
+    power ratios: pass
+
+On the runs of the second layout the new definition gave 8.3% and 42.8%,
+against 8.25% and 42.79% on total power: the SRAMs draw only 0.57 mW of the
+full load. The script fails on a damaged copy of those runs: with one
+SRAM's internal power in the idle table raised to 0.35 mW it printed
+``power ratios: FAIL, 1 SRAMs enabled in idle``; with the idle total raised
+to 30 mW, ``power ratios: FAIL, idle standard-cell power 18.9% of full load
+(limit 15%)``; with one SRAM's row removed, ``... lists 14 SRAMs, not the
+design's 15``.
+
+``make ir-drop`` (six taps a rail, 1.25 times the full-load table)::
+
+    ir drop: load 199.57 mW (1.25 x 159.66 mW in the table), 0 instances without a figure
+    ir drop: VDD worst 19.9 mV, 1.66% of 1.20 V at 1.25 x full load (limit 2.0%), pass
+    ir drop: VSS worst 18.3 mV, 1.52% of 1.20 V at 1.25 x full load (limit 2.0%), pass
+
+The VDD figure rose from 1.35% on the second layout, with its worst point on
+a filler cell beside a leaf clock buffer of channel 0's equalizer at the
+centre line. The sign-off ir check at full load gave 1.29% there.
+
+Simulation and proof on the final netlist::
+
+    SCAN SHIFT PASS: 16 chains, 1770 cycles
+    four-state final: PASS; 15 reads, 288 trigger cycles, 0 unknown outputs
+    mbist netlist final: PASS; 573392 ns simulated, 8 s simulation and 24 s in all
+    equivalence: PASS build/kingbird/final.def equals the RTL (82 s)
+
+The 16 chains hold 876 or 877 flip-flops (14,022 in all) with six lockup
+latches, as before.
