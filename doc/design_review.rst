@@ -203,7 +203,66 @@ found the faults below in the design as built. Each is fixed at its cause.
      - The strap pattern starts at the west edge of the core.
      - sign-off grid check (runs/5_route_first.rst)
 
-3. Checked and found sound
+3. Findings from the review of the first full pass
+===================================================
+
+The signed-off first full pass was reviewed from its landed files. The
+findings below were each fixed at their cause on a new layout.
+
+.. list-table:: Findings on the first full pass
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - Synthesis named each bit of an unpacked array NAME[ELEMENT][BIT] and
+       the register-level check against the RTL reads the array as one
+       vector, so it paired none of 4,612 registers. A list of registers
+       said to be moved took them out of the check, and 1,578 registers that
+       they feed never changed in its random cycles, so the check gave no
+       evidence on them.
+     - high
+     - Synthesis names each bit by its place in the whole array. The list of
+       moved registers is removed.
+     - sign-off ``rtl`` check, run full11 (run record "Closure layout",
+       section 8.3)
+   * - F-2
+     - The idle and partial-load ratios divided total power, so the full-load
+       denominator held the history banks' write power, while the budgets
+       are set on standard-cell power.
+     - medium
+     - Both ratios are formed on standard-cell power (total less macro
+       power) in all three runs, and the script prints the totals beside
+       them.
+     - ``make power-ratios``; its failure on a damaged idle run
+   * - F-3
+     - ``make signoff`` ran the command on whatever the build folder held,
+       without rebuilding the layout or running the project's own checks.
+     - high
+     - ``make signoff`` builds the final layout and GDS, runs the sign-off
+       under the release bars, then every project check, and fails when any
+       fails.
+     - ``make signoff`` from a clean clone, run rel1 (section 8.5)
+   * - F-4
+     - The README's layout picture showed the Metal5 straps over the whole
+       block, so macros, units and supply spines could not be told apart.
+     - low
+     - ``make block-picture`` draws macros named by function, cells coloured
+       by unit and channel, spare cells, the TopMetal1 spines and the clock
+       trunk.
+     - README picture of the closure layout
+   * - F-5
+     - CI took 57 minutes in its last clean run, against the 30 minutes that
+       it aims at, because the source checks ran ahead of the flow.
+     - medium
+     - The source checks run beside the flow, with pinned thread counts.
+     - ``bash .ci/run`` on a clean clone (section 8.6)
+
+4. Checked and found sound
 ==========================
 
 The reviewers recomputed these and found no fault: the 24-cycle and 11-cycle
