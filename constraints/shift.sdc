@@ -40,6 +40,17 @@ set_output_delay {*}$clk_outside -max 20.0 $scan_outputs
 set_output_delay {*}$clk_outside -min 0.0  $scan_outputs
 
 # ------------------------------------------------------------------------------
+#  clk reset
+# ------------------------------------------------------------------------------
+
+# With its synchronizer bypassed, rst_n is driven by the tester in its clk cycle
+# and reaches the D pin of the AHB side's clk reset synchronizer directly.
+# OpenSTA counts a D pin whose only arrival has no clock as unconstrained, even
+# where the rst_n bound times it, so rst_n gets clk as its reference here. That
+# bound still overrides this zero delay, and hold stays unchecked.
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
+
+# ------------------------------------------------------------------------------
 #  AHB-Lite on clk
 # ------------------------------------------------------------------------------
 
