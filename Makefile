@@ -7,6 +7,7 @@ SHELL   := /bin/bash
 SIGNOFF := signoff run signoff/kingbird.toml
 
 include flow/flow.mk
+include flow/handoff.mk
 include flow/picture.mk
 
 .PHONY: cases check-cases check-table unit model-tests bench mutants coverage ci signoff
