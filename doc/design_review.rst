@@ -229,7 +229,7 @@ findings below were each fixed at their cause on a new layout.
      - Synthesis names each bit by its place in the whole array. The list of
        moved registers is removed.
      - sign-off ``rtl`` check, run full11 (run record "Closure layout",
-       section 8.3)
+       section 8.4)
    * - F-2
      - The idle and partial-load ratios divided total power, so the full-load
        denominator held the history banks' write power, while the budgets
@@ -238,7 +238,7 @@ findings below were each fixed at their cause on a new layout.
      - Both ratios are formed on standard-cell power (total less macro
        power) in all three runs, and the script prints the totals beside
        them.
-     - ``make power-ratios``; its failure on a damaged idle run
+     - ``make power-ratios`` and its failures on damaged runs (section 8.5)
    * - F-3
      - ``make signoff`` ran the command on whatever the build folder held,
        without rebuilding the layout or running the project's own checks.
@@ -246,7 +246,7 @@ findings below were each fixed at their cause on a new layout.
      - ``make signoff`` builds the final layout and GDS, runs the sign-off
        under the release bars, then every project check, and fails when any
        fails.
-     - ``make signoff`` from a clean clone, run rel1 (section 8.5)
+     - ``make signoff`` from a clean clone, run rel1 (section 8.7)
    * - F-4
      - The README's layout picture showed the Metal5 straps over the whole
        block, so macros, units and supply spines could not be told apart.
@@ -260,7 +260,7 @@ findings below were each fixed at their cause on a new layout.
        it aims at, because the source checks ran ahead of the flow.
      - medium
      - The source checks run beside the flow, with pinned thread counts.
-     - ``bash .ci/run`` on a clean clone (section 8.6)
+     - ``bash .ci/run`` on a clean clone (section 8.8)
 
 4. Checked and found sound
 ==========================

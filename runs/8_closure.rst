@@ -207,3 +207,41 @@ Simulation and proof on the final netlist::
 
 The 16 chains hold 876 or 877 flip-flops (14,022 in all) with six lockup
 latches, as before.
+
+8.6 Hand-off views
+==================
+
+``make handoff`` on the closure layout (commit ed052bc) built the views in
+3 minutes and printed::
+
+    handoff gds: build/handoff/kingbird.gds.part, 12 tap labels named by rail
+    layout check: PASS, outline 2760 x 1840 um, 254 LEF pins and 264 GDS pins as the DEF's, 39 netlist ports, layers Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2 unused
+    liberty check: kingbird_slow_1p08V_125C.lib with kingbird_rcmax.spef, 409 checks agree, largest gap 3.4 ps
+    liberty check: kingbird_typ_1p20V_25C.lib with kingbird_rcnom.spef, 409 checks agree, largest gap 2.1 ps
+    liberty check: kingbird_fast_1p32V_m40C.lib with kingbird_rcmin.spef, 409 checks agree, largest gap 1.4 ps
+    sdc check: kingbird_shift.sdc reads clean, 15 port delays, 7 exceptions with reasons, no unconstrained endpoint, ...
+    sdc check: PASS, 3 modes
+
+Three faults were found on the way. A first build on this layout reused the
+rails DEF of the second layout from an earlier hand-off folder, because the
+stamp of the final layout was touched only when a final file was newer than
+it, and 273 of 409 port checks disagreed at slow (up to 156 ps, scaling with
+the corner). The stamp now records each final file's path, size and time,
+and the timing sessions stop when the SPEF leaves a loaded driver
+unannotated. The committed shift constraints left the D pin of the AHB
+side's clk reset synchronizer unconstrained in OpenSTA, fed only by rst_n
+with no clocked input delay. In shift, rst_n now has a clocked input delay
+of 0, which the rst_n bound still overrides (``constraints/shift.sdc``,
+commit ceb3d97), and sign-off's sdc, constrained and exceptions checks still
+pass. The GDS labelled its supply
+taps with the terminals' names (VDD_north_0 and so on), while the LEF and
+the power-aware netlist name them VDD and VSS; the hand-off GDS names them
+by rail.
+
+Each read-back was seen to fail on a damaged view: a LEF pin moved by 2 um
+(``LEF pin ch0_in_i[0] lacks Metal3 ...``), a GDS tap label given back its
+terminal name (``GDS has no TopMetal1 label VDD inside (425.0, 1830.0,
+455.0, 1840.0)``), a setup entry of ``ch0_in_valid`` raised by 0.2 ns in a
+model (``2 of 409 checks disagree``), the trigger's output delays removed
+from an SDC (``no set_output_delay -max for trig_valid trig_event[*]``), and
+the tck clock removed (``reads with 12 warnings``).
