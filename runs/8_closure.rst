@@ -141,13 +141,19 @@ limits.
 Slack by mode and corner, in ns (setup and hold over all register paths,
 TNS 0 everywhere):
 
-=====  ========================  ========================  ========================
-Mode   slow_1p08V_125C           typ_1p20V_25C             fast_1p32V_m40C
-=====  ========================  ========================  ========================
-func   setup +0.019, hold +0.218  setup +3.014, hold +0.128  setup +3.580, hold +0.073
-shift  setup +9.322, hold +0.218  setup +13.655, hold +0.128  setup +16.022, hold +0.073
-bist   setup +0.019, hold +0.218  setup +3.014, hold +0.128  setup +3.580, hold +0.078
-=====  ========================  ========================  ========================
+=====  ================  =========  ========
+Mode   Corner            Setup      Hold
+=====  ================  =========  ========
+func   slow_1p08V_125C   +0.019     +0.218
+func   typ_1p20V_25C     +3.014     +0.128
+func   fast_1p32V_m40C   +3.580     +0.073
+shift  slow_1p08V_125C   +9.322     +0.218
+shift  typ_1p20V_25C     +13.655    +0.128
+shift  fast_1p32V_m40C   +16.022    +0.073
+bist   slow_1p08V_125C   +0.019     +0.218
+bist   typ_1p20V_25C     +3.014     +0.128
+bist   fast_1p32V_m40C   +3.580     +0.078
+=====  ================  =========  ========
 
 The worst setup path runs from ``g_tap[2].product_low[22]`` to
 ``tap_q[174]`` of channel 1's equalizer. Other figures of the run: drc 0
@@ -245,3 +251,55 @@ terminal name (``GDS has no TopMetal1 label VDD inside (425.0, 1830.0,
 model (``2 of 409 checks disagree``), the trigger's output delays removed
 from an SDC (``no set_output_delay -max for trig_valid trig_event[*]``), and
 the tck clock removed (``reads with 12 warnings``).
+
+8.7 Run rel1: make signoff and make handoff from a clean clone
+==============================================================
+
+Run rel1 is ``make signoff`` and then ``make handoff`` in a fresh clone of
+commit ed052bc, the release commit, with an empty build folder, as a new
+user would run them. It started at 15:24 UTC. ``make signoff`` took 81
+minutes: 38 for the flow from synthesis to the merged GDS, 29.5 for the
+sign-off under the release bars and 13 for the eight project checks.
+``make handoff`` took 3 minutes. Both passed::
+
+    router violations on the final layout: 0 (build/kingbird/reports/6_final_drc.rpt)
+    merge_gds: wrote build/kingbird/final.gds with 3 memories
+    ...
+    PASS  slack        60 of 60 items passed, 503 s
+    PASS  lvs          12 of 12 items passed, 1214 s
+    PASS  routing      6 of 6 items passed, 1344 s
+    PASS  drc          3 of 3 items passed, 1428 s
+    PASS  ir           2 of 2 items passed, 1612 s
+    PASS  rtl          7 of 7 items passed, 1770 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kingbird: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    check_floorplan: PASS (0 failed)
+    clock tree: func  slow  13729 sinks  30 SRAM pins  insertion  2.880 ns  min  2.494 ns  skew  0.386 ns  pass
+    power ratios: pass
+    ir drop check: pass
+    SCAN SHIFT PASS: 16 chains, 1770 cycles
+    four-state final: PASS; 15 reads, 288 trigger cycles, 0 unknown outputs
+    mbist netlist final: PASS; 573392 ns simulated, 4 s simulation and 11 s in all
+    equivalence: PASS build/kingbird/final.def equals the RTL (55 s)
+    make signoff: PASS, sign-off and 8 project checks
+    layout check: PASS, ...
+    liberty check: PASS, 3 models
+    sdc check: PASS, 3 modes
+
+The lock check is not applicable in a clone without the locked copy beside
+it; the working checkout's run full11 passed it. The clone rebuilt the same
+final DEF (SHA-256 81cb2d1a12bedc35...), and every figure of the sign-off,
+the power ratios (8.2% and 41.0%), the static drop (1.66% and 1.52% at 1.25
+times full load), the clock tree and the rtl check's 2,087 of 44,362 points
+on random cycles equal those of sections 8.4 and 8.5. The record check held
+all 19 figures to runs/signoff.csv. Every hand-off view but the GDS is equal,
+byte for byte, to the one built in the working checkout; the two GDS files
+differ only in the dates of their library and structure records.
+
+The SDC read-backs print three notes of OpenSTA's setup check on each mode,
+which the check reports and does not fail on: the inputs without a budget
+(resets, scan and IJTAG ports outside their modes), the 136 spare
+flip-flops, whose clock is tied low, and 330 register pins that OpenSTA
+finds reached by two clocks, as it does with the committed constraints. That
+last note was not examined further.
