@@ -303,3 +303,45 @@ which the check reports and does not fail on: the inputs without a budget
 flip-flops, whose clock is tied low, and 330 register pins that OpenSTA
 finds reached by two clocks, as it does with the committed constraints. That
 last note was not examined further.
+
+8.8 Run ci13: CI time with two lanes
+====================================
+
+Run ci13 is ``bash .ci/run`` in a fresh clone of commit 1f6c97c, with no
+HOME set and nothing else running on the machine. The source lane runs on 4
+cores beside the flow lane (commit 18cc6c9). It passed all 30 steps in 49
+minutes::
+
+    PASS mutants (578 s)
+    PASS coverage (25 s)
+    PASS patch (2088 s)
+    PASS final (26 s)
+    ...
+    PASS clock_tree (209 s)
+    source lane: 712 s
+    flow lane: 2952 s
+    30 passed, 0 failed
+    wall time 2952 s (49 min 12 s)
+
+The clone rebuilt the same final DEF (SHA-256 81cb2d1a12bedc35...). The table
+below compares it with the last clean CI run before the lanes, that of commit
+b847dce (section 7.11).
+
+==============================  ==============  ==============
+Figure                          b847dce         1f6c97c (ci13)
+==============================  ==============  ==============
+wall time                       57 min          49 min
+steps passed                    29 of 29        30 of 30
+source checks                   ahead of flow   beside it, 712 s
+patch stage                     not recorded    2,088 s
+==============================  ==============  ==============
+
+The source lane now ends long before the flow lane, so the wall time is the
+flow lane's. Its patch stage takes 35 of the 49 minutes, eight rounds of
+three full-chip rule checks at about 4 minutes a round, since the seven
+markers that stay after the fourth round (section 8.3) keep it to its last
+round. CI therefore still misses its aim of 30 minutes by 19 minutes. No
+check was cut. A first, aborted try of ci13 ran with the system Python,
+which refuses package installs, and failed its model and GDS merge tests
+for want of NumPy and the klayout module; the run above used the machine's
+own Python environment, as CI does.

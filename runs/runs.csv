@@ -23,3 +23,4 @@ stage,commit,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,cells
 6_final EQ_TAPS=10 closure layout (spares; whole-array names),7ccb2a2,0.219,0.000,0.086,0,0,2267082,150172
 signoff full11 (slow setup; fast hold),7ccb2a2,0.019,0.000,0.073,0,0,2267082,150172
 signoff rel1 clean clone of ed052bc (release bars),ed052bc,0.019,0.000,0.073,0,0,2267082,150172
+ci13 clean clone of 1f6c97c (CI; same final DEF),1f6c97c,0.219,0.000,0.086,0,0,2267082,150172
