@@ -301,8 +301,18 @@ The SDC read-backs print three notes of OpenSTA's setup check on each mode,
 which the check reports and does not fail on: the inputs without a budget
 (resets, scan and IJTAG ports outside their modes), the 136 spare
 flip-flops, whose clock is tied low, and 330 register pins that OpenSTA
-finds reached by two clocks, as it does with the committed constraints. That
-last note was not examined further.
+finds reached by two clocks, as it does with the committed constraints.
+
+That last note was examined after the release run, on the hand-off views
+rebuilt from the clean clone of run ci13 (section 8.8). The 330 pins are the
+clock pins of the registers behind the two test clock multiplexers (106 on
+hclk in the AHB slave and its synchronizers, 218 on tck in the IJTAG network
+and the TAP reset synchronizer) and the gates of the six lockup latches. OpenSTA disables the
+multiplexers' other input under the mode's case analysis, and a timing
+search from each of the 330 pins, with every path's launch clock collected,
+found one clock only: hclk on 108 pins and tck on 222 in func and bist, and
+clk on all 330 in shift. The note therefore counts the clock that the
+constant select blocks, and no path is timed against it.
 
 8.8 Run ci13: CI time with two lanes
 ====================================
