@@ -26,8 +26,12 @@ rm -f "$work"/round*
 
 # The checker's markers depend on its gcell grid: on one layout, the DEF's
 # 7.2 um grid found none where 5.28 um found 189 and 4 um 138. Each round
-# checks at all three, four threads each, and patches what any of them finds.
+# checks at all three and patches what any of them finds. The coarser grids
+# take longer, so they get more of the 15 threads. The thread count changes
+# only the time: on the closure layout's repaired DEF, 4 and 8 threads gave
+# the same report.
 grids="def 5.28 4.0"
+declare -A threads=([def]=6 [5.28]=5 [4.0]=4)
 
 layout=$results/5_3_repair.def
 for round in $(seq 1 $rounds); do
@@ -36,7 +40,7 @@ for round in $(seq 1 $rounds); do
     for grid in $grids; do
         gcell=$grid
         [ "$grid" = def ] && gcell=
-        MARKERS_DEF=$layout MARKERS_OUT=$stem.$grid MARKERS_GCELL=$gcell MARKERS_THREADS=4 \
+        MARKERS_DEF=$layout MARKERS_OUT=$stem.$grid MARKERS_GCELL=$gcell MARKERS_THREADS=${threads[$grid]} \
             $rule_check scripts/route_markers.tcl > "$stem.$grid.log" 2>&1 &
         pids+=($!)
     done
