@@ -12,10 +12,12 @@ mkdir -p build/ci
 
 # Core budget of 16. The flow lane keeps the fixed counts that its layout was
 # built with: 4 threads in synthesis and most stages, 8 in route and repair,
-# and 12 in the patch stage (three rule checks of 4 threads). Its early
-# sign-off runs nine single-thread timing runs. The source lane takes the
-# other 4, as sign-off's -j and within the unit tests' own counts (4 at
-# most). Changing a count inside the flow could change the layout.
+# and 15 in the patch stage (three rule checks of 6, 5 and 4 threads), which
+# starts after the source lane has mostly ended. Its early sign-off (nine
+# single-thread timing runs) goes beside the tree and routing stages. The
+# source lane takes the other 4, as sign-off's -j and within the unit tests'
+# own counts (4 at most). Changing a count inside the layout stages could
+# change the layout; the rule checker's only changes its time.
 source_jobs=${CI_SOURCE_JOBS:-4}
 lanes=${CI_LANES:-source flow}
 
@@ -100,7 +102,7 @@ source_lane() {
 #  Flow lane
 # ------------------------------------------------------------------------------
 
-# Each stage reads the one before, so the lane runs in order.
+# Each stage reads the one before, so the stages run in order.
 flow_lane() {
     local lane_start=$SECONDS
     results=build/ci/flow.results
@@ -111,21 +113,38 @@ flow_lane() {
     stage floorplan       make floorplan
     stage spares          make spares
     stage place           make place
-    check early           make early
     check check_floorplan make check-floorplan
+
+    # The early sign-off only reads the placed DEF, so it runs beside the
+    # stages after placement.
+    local early_pid=
+    if [ -z "$broken" ]; then
+        check early make early &
+        early_pid=$!
+    else
+        skip early
+    fi
     stage cts             make cts
     stage global_route    make global-route
     stage route           make route
     stage repair          make repair
     stage patch           make patch
     stage final           make final
+    [ -z "$early_pid" ] || wait "$early_pid"
 
-    # project checks on the final netlist
-    check scan_shift      make scan-shift
-    check four_state      make four-state
-    check mbist_netlist   make mbist-netlist
-    check equivalence     make equivalence
-    check clock_tree      make clock-tree-check
+    # project checks on the final netlist, side by side in their own folders
+    local check_pids=()
+    check scan_shift      make scan-shift &
+    check_pids+=($!)
+    check four_state      make four-state &
+    check_pids+=($!)
+    check mbist_netlist   make mbist-netlist &
+    check_pids+=($!)
+    check equivalence     make equivalence &
+    check_pids+=($!)
+    check clock_tree      make clock-tree-check &
+    check_pids+=($!)
+    wait "${check_pids[@]}"
 
     echo "END flow $((SECONDS - lane_start))" >> "$results"
     echo "flow lane ended ($((SECONDS - lane_start)) s)"
