@@ -115,15 +115,25 @@ mbist-netlist:
 equivalence:
 	OPENROAD="$(OPENROAD)" EQ_TAPS=$(EQ_TAPS) bash tools/equiv.sh $(RESULTS)/final.def
 
+# The nine runs (about 30 s and 1.4 GB each) go side by side. Each leaves its
+# exit status beside its log, and a missing status counts as a failure.
 clock-tree-check:
 	@mkdir -p build/clock_tree
+	@rm -f build/clock_tree/*.status
 	@echo "clock tree: $(CLOCK_TREE_DB), limits 3.0 ns insertion and 0.6 ns skew"
-	@status=0; \
+	@for mode in $(CHECK_MODES); do \
+	    for corner in $(CHECK_CORNERS); do \
+	        log=build/clock_tree/$$mode.$$corner.log; \
+	        ( CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_MODE=$$mode CLOCK_TREE_CORNER=$$corner \
+	            $(LAYOUT_RUN) scripts/clock_tree_check.tcl > $$log 2>&1; echo $$? > $$log.status ) & \
+	    done; \
+	done; \
+	wait; \
+	status=0; \
 	for mode in $(CHECK_MODES); do \
 	    for corner in $(CHECK_CORNERS); do \
 	        log=build/clock_tree/$$mode.$$corner.log; \
-	        CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_MODE=$$mode CLOCK_TREE_CORNER=$$corner \
-	            $(LAYOUT_RUN) scripts/clock_tree_check.tcl > $$log 2>&1 || status=1; \
+	        test "$$(cat $$log.status 2> /dev/null)" = 0 || status=1; \
 	        grep -h -E "^clock tree: [a-z]+ |^clock tree check:" $$log || { echo "clock tree: $$mode $$corner did not run; see $$log"; status=1; }; \
 	    done; \
 	done; \
