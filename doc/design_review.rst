@@ -260,6 +260,9 @@ findings below were each fixed at their cause on a new layout.
        it aims at, because the source checks ran ahead of the flow.
      - medium
      - The source checks run beside the flow, with pinned thread counts.
+       The patch stage's rule checks share the machine's 15 threads, and
+       the checks on the final netlist run side by side. CI took 31.4
+       minutes in run ci15, still 82 s over its aim.
      - ``bash .ci/run`` on a clean clone (section 8.8)
 
 4. Checked and found sound

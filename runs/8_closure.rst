@@ -314,13 +314,13 @@ found one clock only: hclk on 108 pins and tck on 222 in func and bist, and
 clk on all 330 in shift. The note therefore counts the clock that the
 constant select blocks, and no path is timed against it.
 
-8.8 Run ci13: CI time with two lanes
-====================================
+8.8 CI time: runs ci13, ci14 and ci15
+======================================
 
-Run ci13 is ``bash .ci/run`` in a fresh clone of commit 1f6c97c, with no
-HOME set and nothing else running on the machine. The source lane runs on 4
-cores beside the flow lane (commit 18cc6c9). It passed all 30 steps in 49
-minutes::
+Each run is ``bash .ci/run`` in a fresh clone, with no HOME set and nothing
+else running on the machine. Run ci13 (commit 1f6c97c) is the first clean
+run with the source lane on 4 cores beside the flow lane (commit 18cc6c9).
+It passed all 30 steps in 49 minutes::
 
     PASS mutants (578 s)
     PASS coverage (25 s)
@@ -333,25 +333,65 @@ minutes::
     30 passed, 0 failed
     wall time 2952 s (49 min 12 s)
 
-The clone rebuilt the same final DEF (SHA-256 81cb2d1a12bedc35...). The table
-below compares it with the last clean CI run before the lanes, that of commit
-b847dce (section 7.11).
-
-==============================  ==============  ==============
-Figure                          b847dce         1f6c97c (ci13)
-==============================  ==============  ==============
-wall time                       57 min          49 min
-steps passed                    29 of 29        30 of 30
-source checks                   ahead of flow   beside it, 712 s
-patch stage                     not recorded    2,088 s
-==============================  ==============  ==============
-
 The source lane now ends long before the flow lane, so the wall time is the
-flow lane's. Its patch stage takes 35 of the 49 minutes, eight rounds of
-three full-chip rule checks at about 4 minutes a round, since the seven
-markers that stay after the fourth round (section 8.3) keep it to its last
-round. CI therefore still misses its aim of 30 minutes by 19 minutes. No
-check was cut. A first, aborted try of ci13 ran with the system Python,
-which refuses package installs, and failed its model and GDS merge tests
-for want of NumPy and the klayout module; the run above used the machine's
-own Python environment, as CI does.
+flow lane's, and 35 of its 49 minutes are the patch stage. Each of its eight
+rounds waits for the slowest of three full-chip rule checks, the one on the
+DEF's coarse gcell grid (about 240 s at 4 threads, against about 170 s on
+the 4 um grid), and the seven markers that stay after the fourth round
+(section 8.3) keep it to its last round. The rule checker gave the same
+report on the repaired DEF at 4 and at 8 threads (239 s and 144 s), so its
+thread count changes only the time. After the stage, the checks on the final
+netlist ran one after another, the clock-tree check's nine runs too (209 s),
+and the early sign-off waited for its turn before the tree stages.
+
+Three changes followed, none of which cuts a check or changes a layout
+stage's thread count. The patch stage gives its three checks 6, 5 and 4
+threads, 15 in all (commit ca33618). The early sign-off runs beside the tree
+and routing stages, and the five checks on the final netlist run side by
+side (commit 7ba5350). These made run ci14. The clock-tree check then runs
+its nine mode and corner runs side by side, 33 s in place of 205 s (commit
+b02dde9), which made run ci15.
+
+Both passed all 30 steps and rebuilt the same final DEF as ci13 and the
+closure layout (SHA-256 81cb2d1a12bedc35...). Run ci15 printed::
+
+    PASS patch (1490 s)
+    PASS final (18 s)
+    PASS mbist_netlist (12 s)
+    PASS scan_shift (14 s)
+    PASS four_state (14 s)
+    PASS clock_tree (24 s)
+    PASS equivalence (52 s)
+    flow lane ended (1882 s)
+    source lane: 692 s
+    flow lane: 1882 s
+    30 passed, 0 failed
+    wall time 1882 s (31 min 22 s)
+
+The table below compares the three runs with the last clean run before the
+lanes, that of commit b847dce (section 7.11).
+
+==============================  =========  ========  ========  ========
+Figure                          b847dce    ci13      ci14      ci15
+==============================  =========  ========  ========  ========
+wall time                       57 min     49.2 min  33.7 min  31.4 min
+steps passed                    29 of 29   30 of 30  30 of 30  30 of 30
+source lane                     ahead      712 s     708 s     692 s
+flow stages before the patch    -          383 s     321 s     322 s
+early sign-off                  -          149 s     120 s     121 s
+patch stage                     -          2,088 s   1,472 s   1,490 s
+checks after the final stage    -          306 s     205 s     52 s
+==============================  =========  ========  ========  ========
+
+The machine ran faster in ci14 and ci15 than in ci13: the stages before the
+patch stage, which no change touched, took 321 and 322 s against 383 s, so
+part of the patch stage's gain is the machine's and not the thread counts'.
+CI still misses its aim of 30 minutes, by 82 s in ci15. After three changes
+the flow lane is the patch stage's eight rounds (25 minutes) and the stages
+before it, whose thread counts set the layout. The patch stage runs all
+eight rounds because seven same-net spacing markers outlast them on this
+layout (section 8.3), and shortening it would change the layout that was
+signed off. A first, aborted try of ci13 ran with the
+system Python, which refuses package installs, and failed its model and GDS
+merge tests for want of NumPy and the klayout module; the runs above used
+the machine's own Python environment, as CI does.

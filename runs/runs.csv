@@ -24,3 +24,5 @@ stage,commit,WNS_ns,TNS_ns,hold_ns,overflow,drc,area_um2,cells
 signoff full11 (slow setup; fast hold),7ccb2a2,0.019,0.000,0.073,0,0,2267082,150172
 signoff rel1 clean clone of ed052bc (release bars),ed052bc,0.019,0.000,0.073,0,0,2267082,150172
 ci13 clean clone of 1f6c97c (CI; same final DEF),1f6c97c,0.219,0.000,0.086,0,0,2267082,150172
+ci14 clean clone of 7ba5350 (CI 33.7 min; same final DEF),7ba5350,0.219,0.000,0.086,0,0,2267082,150172
+ci15 clean clone of b02dde9 (CI 31.4 min; same final DEF),b02dde9,0.219,0.000,0.086,0,0,2267082,150172

@@ -29,7 +29,10 @@ would (run rel1, runs/8_closure.rst, section 8.7), rebuilt the closure
 layout and signed it off: `make signoff` gave SIGNOFF PASS under the release
 bars (29 checks passed, the record check holding 19 of 19 figures) and
 passed all eight project checks, in 81 minutes, and `make handoff` built and
-read back every hand-off view in 3 minutes.
+read back every hand-off view in 3 minutes. The commits after it change run
+records, documents, the arrangement of CI and the thread counts of the patch
+stage's rule checks and of the clock-tree check, not the design or its
+layout: CI runs ci14 and ci15 on them rebuilt the same final DEF.
 
 Run full11 (`signoff run signoff/kingbird.toml --record -j 8`) signed off
 the closure layout in the working checkout first: SIGNOFF PASS, 29 checks
@@ -56,11 +59,12 @@ stand ready for a metal-only change (design specification, section 7.4).
 
 Open, and listed plainly:
 
-- CI aims at 30 minutes and takes 49 minutes (run ci13, runs/8_closure.rst,
-  section 8.8). The source checks now run beside the flow and end after 12
-  minutes, so the time is the flow lane's, and 35 minutes of it are the
-  patch stage over the rule checker's markers (eight rounds of three
-  full-chip rule checks).
+- CI aims at 30 minutes and takes 31.4 (run ci15, runs/8_closure.rst,
+  section 8.8), after three changes that took it from 57 minutes: the
+  source checks beside the flow, the patch stage's rule checks on all 15
+  threads, and the checks on the final netlist side by side. The time left
+  is the flow lane's, 25 minutes of it in the patch stage, whose eight
+  rounds this layout needs (seven markers outlast them).
 - The rtl check rests 2,087 of 44,362 compare points (products and sums of
   the loops) on 64 random runs of 20,000 cycles, which found no difference;
   the equivalence proof of the final netlist against the RTL covers them.
@@ -97,7 +101,7 @@ layout from a clean clone.
 | Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30) and 85% (17 of 20) | sign-off `mutants`, run full11 |
 | Coverage | 90% of lines and branches | 100% and 100%, seven unreachable branches excluded with reasons | sign-off `coverage`, run full11 |
 | Full sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars from a clean clone, 29 checks passed (drc: 0 markers of 590 rules; lvs: 290,997 instances, 150,767 nets, 264 ports, no fault); the same 29 in full11 | runs full11, rel1 |
-| CI time | aims at 30 minutes | 49 min, 30 of 30 steps passed (source lane 12 min beside the flow lane; patch stage 35 min); missed | `.ci/run` on a clean clone of 1f6c97c, run ci13 |
+| CI time | aims at 30 minutes | 31.4 min, 30 of 30 steps passed (patch stage 25 min); missed by 82 s (49.2 min in ci13, 33.7 in ci14) | `.ci/run` on a clean clone of b02dde9, run ci15 |
 
 EQ_TAPS is 10, the value of its range nearest the planned size: each tap costs
 about 2,900 cells a channel (the 16 x 18 multiplier alone is about 10,300 um2,
@@ -132,9 +136,9 @@ into the GDS and the sign-off of the sources (`signoff run
 signoff/kingbird.toml --only lock,design,bench`, the mutants and coverage)
 on 4 cores. The flow lane runs the whole flow at full size to the final
 layout and GDS (spare cells and the patch stage over the rule checker's
-markers included), the early sign-off on the placed DEF, the floorplan check,
-and on the final netlist the scan-shift, four-state, MBIST, equivalence and
-clock-tree checks. `.ci/run` installs what it needs and calls it.
+markers included), the floorplan check, the early sign-off on the placed DEF
+beside the tree and routing stages, and side by side on the final netlist
+the scan-shift, four-state, MBIST, equivalence and clock-tree checks. `.ci/run` installs what it needs and calls it.
 
 `make signoff` is the whole sign-off: it builds the final layout and GDS
 (from nothing in a clean checkout), runs `signoff run signoff/kingbird.toml
