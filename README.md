@@ -59,7 +59,7 @@ stand ready for a metal-only change (design specification, section 7.4).
 
 Open, and listed plainly:
 
-- CI aims at 30 minutes and takes 31.4 (run ci15, runs/8_closure.rst,
+- CI aims at 30 minutes and takes 31.4 minutes (run ci15, runs/8_closure.rst,
   section 8.8), after three changes that took it from 57 minutes: the
   source checks beside the flow, the patch stage's rule checks on all 15
   threads, and the checks on the final netlist side by side. The time left
