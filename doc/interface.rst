@@ -11,6 +11,11 @@ TAP, and the scan ports. This document gives everything that is visible at
 those ports, fully enough to verify the block from it and the design
 specification's arithmetic.
 
+The document covers release 1.0 and release 1.1. Release 1.1 adds single
+acquisition (section 3.4), with CONTROL[6], STATUS[4] and a new ID value, and
+changes nothing else. Every field, rule and table row that belongs to release
+1.1 alone is marked so. In release 1.0 those fields read 0 and ignore writes.
+
 2. Ports
 ========
 
@@ -115,6 +120,7 @@ carrier phase, integrator and phase queue       kept
 running EVM average and burst run counter       kept
 history banks, event log and EVENT_COUNT        kept
 a history freeze that is filling                held (section 8.1)
+STATUS[4] fired (release 1.1)                   cleared
 ==============================================  ==============================
 
 While the channel is armed, each valid sample at the port is taken, checked
@@ -182,7 +188,53 @@ goes on from the next sample and symbol. An event that comes while CONTROL[5]
 is clear does not freeze the history. With CONTROL[4] clear no bank is
 written, while the freeze itself still follows the events.
 
-3.4 Tap store commands
+3.4 Single acquisition (release 1.1)
+------------------------------------
+
+In single acquisition a channel raises one event and then holds back every
+later one until the host rearms it, so that the history of the first event is
+not overwritten by the next. Single acquisition is on while CONTROL[6]
+(single) is 1. A single capture runs as follows:
+
+1. With the channel disarmed, the host writes CONTROL with arm, history
+   enable, freeze and single set.
+2. The first event leaves on trig_event, is logged, freezes the history and
+   sets STATUS[4] (fired).
+3. The channel raises no further event. The host waits for STATUS[0], reads
+   the history banks and writes HISTORY with rearm set, which clears the
+   freeze and fired and opens the channel for its next event.
+
+Each event has a history event, the cycle in which the event stands at the
+head of the merge queue that orders the two channels' events (section 4.3).
+This is the cycle before trig_valid shows the event, and the freeze of section
+3.3 is set in it. While single is 1, the history event of the channel's event
+sets fired, whether CONTROL[5] is set or not. A rearm or an arm rise clears
+fired. When either comes in the cycle of a history event it wins and fired
+stays 0, just as a rearm wins over the freeze.
+
+While single and fired are both 1 the channel raises no event. Its symbols are
+still processed, measured, counted in SYMBOL_COUNT and recorded as section 3.3
+allows, but none leaves on trig_event, none is logged, and the history is not
+frozen again. A channel's symbols reach the qualifier at least four cycles
+apart, and an event's history event comes two or three cycles after its own
+symbol, so fired already holds the history event of each event when the
+channel's next symbol is qualified. A single channel therefore raises at most
+one event after each rearm or arm rise. Events that were qualified before
+fired was set, or before single was written 1, leave and are logged as in
+release 1.0.
+
+An arm rise clears fired but, as in release 1.0, clears no freeze, and it
+holds a freeze that is filling. After an arm rise with the history frozen, the
+next event sets fired without freezing the history again. A rearm clears both.
+
+Fired keeps its value when single is written 0, and then has no effect. A write
+of single 1 while fired is 1 holds the channel from the cycle after the
+write. With single at 0 the channel behaves exactly as in release 1.0,
+whatever fired holds. Section 8.1 gives the outcome where a rearm, an arm rise
+or a write of single meets an event between the qualifier and its history
+event.
+
+3.5 Tap store commands
 ----------------------
 
 The tap store holds eight tap sets. Set s occupies words 32 s to 32 s +
@@ -211,7 +263,7 @@ is also defined with input while adaptation is off. A symbol filtered during a
 restore or reset sees a mix of old and new taps, and the update slots of the
 symbols during any operation are skipped.
 
-3.5 Clock gating and idle
+3.6 Clock gating and idle
 -------------------------
 
 A channel is active while a sample has arrived at its port, armed, in the
@@ -221,7 +273,7 @@ read and write every register and every memory at any time, armed, disarmed or
 idle, because each memory has its own clock gate. A disarm lets the pipeline
 drain for the 64 cycles before the clocks stop.
 
-3.6 Memory BIST
+3.7 Memory BIST
 ---------------
 
 Memory BIST is reached through the IEEE 1687 network (section 10). Each
@@ -250,7 +302,8 @@ Bits     Field    Content
 =======  =======  =====================================================
 
 A channel raises an event for a measured symbol when the channel is armed
-and its qualified cause is not zero.
+and its qualified cause is not zero. In release 1.1 the channel must also not
+be held by single acquisition (section 3.4).
 
 4.2 Causes
 ----------
@@ -328,12 +381,15 @@ not listed read 0 and ignore writes.
 =======  ============  ======  ============  ====================================================
 Offset   Name          Access  Reset         Content
 =======  ============  ======  ============  ====================================================
-0x0000   ID            RO      0x4B42_0100   block identifier
+0x0000   ID            RO      0x4B42_0101   block identifier, [7:0] revision
 0x0004   STATUS        RO      0x0000_0000   [0] BIST enable, [31:1] 0
 0x0008   EVENT_COUNT   RO      0x0000_0000   [31:0] events logged since rst_n, wraps
 0x000C   LOG_POINTER   RO      0x0000_0000   [7:0] next event number modulo 256, [31:8] 0
 0x0010   SCRATCH       RW      0x0000_0000   [31:0] no function
 =======  ============  ======  ============  ====================================================
+
+ID reads 0x4B42_0101 in release 1.1, whose revision field ID[7:0] is 0x01,
+and 0x4B42_0100 in release 1.0.
 
 STATUS[0] follows the bist_mode bits of the three test data registers,
 synchronized to clk, within four clk cycles, once the bits have been seen all
@@ -355,6 +411,8 @@ Offset   Register       Bits     Access  Reset    Field
                                                   3 256-QAM
 \                       [4]      RW      0        history enable
 \                       [5]      RW      0        freeze history on trigger
+\                       [6]      RW      0        single: at most one event after each
+                                                  arm rise or rearm (release 1.1)
 0x04     TAP_COMMAND    [2:0]    RW      0        tap set
 \                       [9:8]    RW      0        operation: 0 save, 1 restore, 2 reset to
                                                   initial taps, 3 reserved
@@ -372,12 +430,15 @@ Offset   Register       Bits     Access  Reset    Field
 0x24     TRIGGER_MASK   [7:0]    RW      0        cause bits that raise an event
 0x28     HISTORY        [8:0]    RW      16       symbols recorded after a trigger event,
                                                   stored as 4 when written below 4
-\                       [16]     WO      0        rearm: a write of 1 clears the freeze
+\                       [16]     WO      0        rearm: a write of 1 clears the freeze,
+                                                  and fired in release 1.1
 0x2C     STATUS         [0]      RO      0        frozen: history recording has ended
 \                       [1]      W1C     0        overrun: a sample was dropped
 \                       [2]      RO      0        tap busy, as TAP_COMMAND[16]
 \                       [3]      RO      0        active: a sample arrived at the port
                                                   while armed in the last 64 cycles
+\                       [4]      RO      0        fired: set by an event while single was
+                                                  1, section 3.4 (release 1.1)
 0x30     SYMBOL_COUNT   [31:0]   RO      0        symbols measured since the arm rise
 0x34     SAMPLE_COUNT   [23:0]   RO      0        samples accepted since the arm rise
 =======  =============  =======  ======  =======  ==========================================
@@ -537,7 +598,19 @@ The outcome of requests that meet on one address or resource is given below.
 Functional accesses of the memories always have priority over the host. A host
 access is performed in the first cycle without a functional access of that
 memory and is never split or repeated. The slave serves one transfer at a
-time, so two host requests never meet.
+time, so two host requests never meet, and two register writes are always
+more than four clk cycles apart.
+
+The rows of release 1.1 count the cycles of one event as follows. The
+qualifier takes the event's symbol in cycle c and reads the channel's hold
+(single AND fired) in that cycle. The event enters the merge queue in c+1 and
+reaches its head in c+2, or in c+3 when it is a channel 1 event behind a
+channel 0 event of cycle c. That head cycle h is the event's history event,
+and trig_valid shows the event in h+1. The channel's next symbol reaches the
+qualifier in c+4 or later. A written value, the rearm strobe and the arm rise
+act in the cycle after the internal register write (section 5.2), and a
+change of fired or of the freeze shows from the cycle after the one in which
+it is made. With single at 0 every outcome is that of release 1.0.
 
 ====================================  ================================================================
 Requests                              Outcome
@@ -572,6 +645,33 @@ HISTORY rearm and a trigger event     The rearm goes first and the event does no
 in one cycle                          history. Later events freeze it as usual.
 arm rise while a freeze is filling    The history is held as it stands and STATUS[0] reads 1, because
                                       the symbol numbers restart at the arm rise.
+rearm in a cycle r from c to h of an  For r from c to h-1 the rearm clears the freeze and fired first.
+event, single = 1 (release 1.1)       The history event in h then freezes the history (with CONTROL[5]
+                                      = 1) and sets fired, so this event is the one captured. For r = h
+                                      the rearm wins, exactly as for the freeze. The event leaves and
+                                      is logged, but it freezes nothing and fired stays 0, so the
+                                      channel's next event is the one captured. In every case exactly
+                                      one event after the rearm sets fired and, with CONTROL[5] = 1,
+                                      freezes the history, because the next symbol is qualified after
+                                      fired has taken the history event. Every later event is held
+                                      back. A symbol that the qualifier takes in r itself still reads
+                                      the hold from before the rearm, so a channel that had fired
+                                      holds it back.
+arm rise in a cycle from c to h of    The arm rise can only come in c, the channel's first armed
+an event, single = 1 (release 1.1)    cycle, because a disarm and a new arm rise after c would be two
+                                      register writes within three cycles. The symbol taken in c reads
+                                      the hold from before the arm rise. If it is taken, the arm rise
+                                      clears fired at the end of c and the history event in h sets it,
+                                      so this is the one event after the arm rise and the channel holds
+                                      its later events. The freeze is as in release 1.0, since an arm
+                                      rise clears no freeze. The re-arm rule of section 3.1 leaves no
+                                      symbol in the pipeline to be taken in c.
+CONTROL write of single while an      The event leaves and is logged as in release 1.0. It sets fired
+event is in the merge queue           when single reads 1 in its history event h. A write whose
+(release 1.1)                         internal cycle is h-1 or earlier decides this, and a later one
+                                      does not. With single at 0 in h the event leaves fired as it
+                                      was. The channel then holds every symbol that the qualifier
+                                      takes while single and fired are both 1.
 host access while BIST is enabled     The memory ignores it. The transfer completes with OKAY, a
                                       write has no effect and the read data is not defined.
 ====================================  ================================================================

@@ -17,7 +17,8 @@ chip's JTAG TAP through an IEEE 1687 network.
 
 The block is one flat level, ``kingbird``. No partition is hardened, so the
 timing of the block is the flat timing of this level and no hierarchical
-timing script applies.
+timing script applies. Release 1.1 is a change in the metal layers of that
+level, signed off as its own level ``kingbird_eco1`` (section 12).
 
 Ports, registers, the event format and the host's view of every ordering
 question are given in the Kingbird-MQT interface specification. This document
@@ -758,7 +759,8 @@ Symbols must be at least 4 cycles apart.
 Each channel's cause byte is qualified as q = cause AND TRIGGER_MASK. An event
 is raised when q is not zero and the channel is armed (CONTROL[0] = 1) in the
 cycle of ``meas_valid``. The event is {channel, q[7:0], meas_index[31:0]}, 41
-bits.
+bits. In release 1.1 the channel's ``event_hold`` must also be low in that
+cycle (section 12.1).
 
 The trigger unit has three registered stages. The qualification register holds
 each channel's event in the cycle after ``meas_valid``. A two-entry merge queue
@@ -1073,3 +1075,126 @@ model. It prints ``FIGURE cycles_per_symbol`` in the workload run, measured on
 the slower channel over the steady state after lock, with samples offered every
 four cycles and no symbol-rate offset, and ``FIGURE trigger_latency_cycles``,
 the longest latency seen, in every run that triggers.
+
+12. Release 1.1 engineering change
+==================================
+
+12.1 Change
+-----------
+
+Release 1.1 adds single acquisition, in which a channel raises one event and
+then holds back every later one until the host rearms it (interface
+specification, section 3.4). Release 1.0 is frozen, so the change is an
+engineering change order (ECO) in the metal layers alone, on the spare cells
+of section 7.4, and the base masks of release 1.0 stay valid. The new logic is
+listed below.
+
+==============  ========================  ===============================================
+Signal          Unit                      Function
+==============  ========================  ===============================================
+``cfg_single``  u_chN/u_config            CONTROL[6], loaded by every CONTROL write,
+                                          reset 0
+``fired``       u_chN/u_config            STATUS[4], set by the channel's
+                                          ``hist_event`` while ``cfg_single`` is 1,
+                                          cleared by ``arm_rise`` and ``hist_rearm``,
+                                          which win, reset 0
+``event_hold``  u_chN/u_config to         ``cfg_single`` AND ``fired``, which clears the
+                u_trigger                 channel's ``qual_valid`` input
+read data       u_chN/u_config            CONTROL[6] and STATUS[4] into the read value
+ID[0]           u_regs                    1, so that ID reads 0x4B42_0101
+==============  ========================  ===============================================
+
+Fired is set by the history event at the head of the merge queue, in the same
+cycle and with the same priority as the freeze (section 5.6). A fired bit set
+at the qualifier would let a rearm between an event's qualification and its
+queue head clear it, and the next symbol would then raise a second event while
+the history kept the first one's window. The history event comes two or three
+cycles after ``meas_valid`` (section 5.5), and a channel's next ``meas_valid``
+comes at least four cycles after it, so ``event_hold`` already shows the event
+when the next symbol is qualified. Single and fired therefore sit in the
+channel's register unit, which already receives the history event, the arm
+rise and the rearm, and only ``event_hold`` crosses to the qualifier at the
+east end of the die.
+
+12.2 Sources and build
+----------------------
+
+The RTL, testbench and scripts of release 1.0 stay as they are, and make
+rebuilds the release 1.0 final database from them. The change to the RTL is a
+patch in ``eco/``, which make applies to a copy of the RTL, and the testbench
+runs of single acquisition are added to a copy of the testbench in the same
+way. The patched RTL is synthesized as the reference netlist of the ECO level.
+The ECO stage itself is a script on the routed release 1.0 database.
+
+12.3 Mapping onto spare cells
+-----------------------------
+
+The new logic is mapped by hand onto spare cells, in a short netlist edit
+script that names each cell and net it uses. The spares take the functions
+below.
+
+==================  =================================================================
+Spare cell          Function in release 1.1
+==================  =================================================================
+sg13g2_sdfrbpq_1    ``cfg_single`` and ``fired``, two in a group beside each
+\                   channel's register unit
+sg13g2_nand2_2      next state of ``fired``, ``event_hold``, the gate at the
+\                   qualifier and ID bit 0, with the inverters as AND and OR
+sg13g2_nor2_2       as sg13g2_nand2_2
+sg13g2_inv_2        inversion, and repeaters on the ``event_hold`` net
+sg13g2_mux2_2       load of ``cfg_single``, and the read data of CONTROL[6] and
+\                   STATUS[4]
+==================  =================================================================
+
+The spares of a channel's change are taken from the groups in its own region,
+and ID bit 0 from a group beside the global register unit.
+
+No cell is added, removed, moved or resized. The inputs of a used spare leave
+their tie cells for the nets of the change, and the tie cells stay in place
+with the inputs that remain. Each spare flip-flop's clock pin joins a leaf net
+of the ungated clk tree near it that stays within the library's fanout limit
+of 8 with the new sink, and its reset pin joins the synchronized rst_n net.
+``event_hold`` runs from a channel's register unit to the qualifier in
+u_trigger, and spare inverters along it serve as repeaters where the wire
+needs them.
+
+The design has full scan, so each used spare flip-flop joins a scan chain in
+metal. Its scan enable comes from a nearby scan_en net and its scan data from
+a nearby chain flip-flop, and the flip-flop that followed that one takes the
+spare's output as its scan data. The chain lengths delivered with the netlist
+and the scan shift simulation follow the new order.
+
+12.4 Routing
+------------
+
+The ECO nets are the nets whose pins change. They are the new nets, the
+strobes and ``hist_event``, which gain loads, the qualifier's input, the read
+data, and the clk, reset and scan nets that gain a spare. They are routed on the ECO netlist
+and the placement of release 1.0 with every other net held and with Metal4 as
+the top routing layer. Their wiring then replaces their old wiring in the
+routed database, so that Metal5, TopVia1 and TopMetal1, which carry the grid
+and the clock trunk, keep every shape. If the ECO nets cannot be routed within
+Metal4, the list of frozen layers is narrowed, and the run record states which
+masks change and why.
+
+12.5 Sign-off
+-------------
+
+Release 1.1 is signed off as its own level, ``kingbird_eco1``, with exactly the
+limits of release 1.0. Its reference is the synthesized netlist of the patched
+RTL, and its frozen-layout check compares the ECO layout with the release 1.0
+final database. The check requires the base layers, ports, pins, pin order,
+outline and grid layers to be unchanged, and no cell to be added, removed,
+moved or resized. The
+release 1.0 level ``kingbird`` keeps its configuration and stays signed off.
+
+``make signoff`` rebuilds release 1.0, applies the ECO and signs off both
+levels. Timing is checked in every mode and corner as for release 1.0, with
+the new clock sinks in the skew. The scan shift simulation runs through every
+chain of the ECO netlist, and the four-state simulation and memory BIST run on
+it too. Every release 1.0 run of the testbench is run on the ECO design, where
+only the ID value changes, and runs of single acquisition are added, among
+them a rearm in each cycle from an event's qualification to its history event.
+CI builds
+both levels through routing and proves each final netlist equal to its RTL,
+the ECO netlist to the patched copy.

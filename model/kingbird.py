@@ -17,8 +17,10 @@ from timing    import SampleInput, TimingRecovery
 
 EQ_TAPS_DEFAULT = 10
 
-# global registers
-ID_VALUE        = 0x4B420100
+# global registers and the ID revision of each release
+ID_BASE         = 0x4B420100
+REVISION_1_0    = 0x00
+REVISION_1_1    = 0x01
 REG_ID          = 0x0000
 REG_STATUS      = 0x0004
 REG_EVENT_COUNT = 0x0008
@@ -70,6 +72,9 @@ TAP_SAVE    = 0
 TAP_RESTORE = 1
 TAP_RESET   = 2
 
+CONTROL_SINGLE = 1 << 6
+STATUS_FIRED   = 1 << 4
+
 
 def channel_register(channel, offset):
     return 0x0100 + channel * 0x100 + offset
@@ -117,9 +122,10 @@ class Symbol:
 
 class Channel:
 
-    def __init__(self, number, taps=EQ_TAPS_DEFAULT):
+    def __init__(self, number, taps=EQ_TAPS_DEFAULT, revision=REVISION_1_0):
         self.number      = number
         self.taps        = taps
+        self.revision    = revision
         self.limit_table = [0] * WINDOWS["limit_table"][1]
         self.limit_words = set()
         self.tap_store   = {}
@@ -130,6 +136,8 @@ class Channel:
         self.modulation    = 0
         self.history_on    = False
         self.freeze_on     = False
+        self.single        = False
+        self.fired         = False
         self.tap_command   = 0
         self.timing_kp     = 6
         self.timing_ki     = 12
@@ -190,11 +198,13 @@ class Channel:
             self.modulation = data >> 2 & 3
             self.history_on = bool(data >> 4 & 1)
             self.freeze_on  = bool(data >> 5 & 1)
+            self.single     = bool(data & CONTROL_SINGLE) and self.revision >= REVISION_1_1
             if rise:
                 self.input.arm_rise()
                 self.measure.arm()
                 self.history.arm()
                 self.symbol_count = 0
+                self.fired        = False
         elif offset == CH_TAP_COMMAND:
             self.tap_command = data & 0x307
             if data >> 12 & 1:
@@ -221,6 +231,7 @@ class Channel:
             self.history_post = data & 0x1FF
             if data >> 16 & 1:
                 self.history.rearm()
+                self.fired = False
         elif offset == CH_STATUS:
             if data >> 1 & 1:
                 self.input.overrun_sticky = False
@@ -229,7 +240,8 @@ class Channel:
     def read_register(self, offset):
         if offset == CH_CONTROL:
             return (int(self.arm) | int(self.adapt) << 1 | self.modulation << 2
-                    | int(self.history_on) << 4 | int(self.freeze_on) << 5)
+                    | int(self.history_on) << 4 | int(self.freeze_on) << 5
+                    | int(self.single) << 6)
         if offset == CH_TAP_COMMAND:
             return self.tap_command
         if offset == CH_TIMING_GAIN:
@@ -251,7 +263,8 @@ class Channel:
         if offset == CH_HISTORY:
             return max(self.history_post, 4)
         if offset == CH_STATUS:
-            return int(self.history.frozen) | int(self.input.overrun_sticky) << 1
+            return (int(self.history.frozen) | int(self.input.overrun_sticky) << 1
+                    | int(self.fired) << 4)
         if offset == CH_SYMBOL_COUNT:
             return self.symbol_count & 0xFFFFFFFF
         if offset == CH_SAMPLE_COUNT:
@@ -325,13 +338,18 @@ class Channel:
                                 (symbol["z_i"], symbol["z_q"]), result["word"], interp["sample_index"])
 
             source_line, source_cycle = self.lines[interp["sample_index"]]
-            qualified = Trigger.qualify(result["cause"], self.trigger_mask, self.arm)
+            held      = self.single and self.fired
+            qualified = Trigger.qualify(result["cause"], self.trigger_mask, self.arm and not held)
             error     = (symbol["z_i"] - symbol["d_i"]) ** 2 + (symbol["z_q"] - symbol["d_q"]) ** 2
             self.symbols.append(Symbol(index, interp["sample_index"], source_line, source_cycle,
                                        (symbol["z_i"], symbol["z_q"]), (symbol["d_i"], symbol["d_q"]),
                                        error, result["cause"], qualified, stuffed))
+            # The history event of an accepted event always comes before the
+            # channel's next symbol is qualified, so fired is set at once.
             if qualified:
                 self.history.event(index)
+                if self.single:
+                    self.fired = True
                 events.append(Event(self.number, qualified, index, source_line,
                                     source_cycle, position > 0))
         return events
@@ -340,9 +358,10 @@ class Channel:
 class Kingbird:
     """Both channels, the global registers and the trigger unit."""
 
-    def __init__(self, taps=EQ_TAPS_DEFAULT):
+    def __init__(self, taps=EQ_TAPS_DEFAULT, revision=REVISION_1_0):
         self.taps     = taps
-        self.channels = [Channel(0, taps), Channel(1, taps)]
+        self.revision = revision
+        self.channels = [Channel(0, taps, revision), Channel(1, taps, revision)]
         self.trigger  = Trigger()
         self.scratch  = 0
         self.events   = []
@@ -383,7 +402,7 @@ class Kingbird:
         if 0x0100 <= address < 0x0300:
             return self.channels[(address >> 8) - 1].read_register(address & 0xFF)
         if address == REG_ID:
-            return ID_VALUE
+            return ID_BASE | self.revision
         if address == REG_STATUS:
             return 0
         if address == REG_EVENT_COUNT:
