@@ -8,6 +8,8 @@
 #
 #  EQ_TAPS must match the netlist's synthesis ("default" keeps the RTL's), and
 #  OPENROAD names the OpenROAD binary that writes a layout's netlist.
+#  DESIGN_JSON names the design whose RTL is the reference (design.json), and
+#  EQUIV_OUT the output folder (build/equiv).
 
 set -u
 
@@ -21,6 +23,7 @@ fi
 design=$1
 eq_taps=${EQ_TAPS:-default}
 openroad=${OPENROAD:-openroad}
+design_json=${DESIGN_JSON:-design.json}
 start=$SECONDS
 
 fail() {
@@ -39,8 +42,9 @@ name=$(basename "$design")
 name=${name%.*}
 
 # eqcheck refuses a path through a symbolic link, and build is one.
-mkdir -p build/equiv
-out=$(realpath build/equiv)
+out=${EQUIV_OUT:-build/equiv}
+mkdir -p "$out"
+out=$(realpath "$out")
 work=$out/netlists/$name
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -50,7 +54,7 @@ srams=$(realpath -q "${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/lib")
 if [ ! -d "$cells" ] || [ ! -d "$srams" ]; then
     fail "no Liberty files under FLOW_HOME and PDK_ROOT"
 fi
-mapfile -t rtl_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+mapfile -t rtl_files < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design_json")
 
 # ------------------------------------------------------------------------------
 #  Synthesis stages
