@@ -6,12 +6,13 @@
 include tools/flow.mk
 
 RESULTS     ?= build/kingbird
+DESIGN_JSON ?= design.json
 EQ_TAPS     ?= default
-RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 LOGS        := $(RESULTS)/logs
 
-export RESULTS
+export RESULTS DESIGN_JSON
 
 .PHONY: synth floorplan spares global-place scan place cts global-route route repair patch final picture early check-floorplan route-markers
 
@@ -32,7 +33,7 @@ final:        $(RESULTS)/final.gds
 #  Synthesis
 # ------------------------------------------------------------------------------
 
-$(RESULTS)/1_synth.v: design.json $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+$(RESULTS)/1_synth.v: $(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
 	mkdir -p $(LOGS)
 	$(SYNTH_RUN) $(RESULTS) $(EQ_TAPS) $(RTL_FILES) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	grep -E "FLOW-040|PROOF-001" $(LOGS)/1_synth.log
@@ -156,5 +157,8 @@ route-markers: $(RESULTS)/final.def scripts/route_markers.tcl
 early: $(RESULTS)/3_place.def
 	signoff run signoff/kingbird.toml --early $<
 
-check-floorplan: $(RESULTS)/3_place.def
+# The placed DEF, or the final one of a level that has no placement stage
+FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
+
+check-floorplan: $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py $<

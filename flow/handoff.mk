@@ -3,8 +3,9 @@
 #  Hand-off views of the final layout and their checks
 # ==============================================================================
 
-HANDOFF      ?= build/handoff
-HANDOFF_WORK ?= $(HANDOFF)_work
+HANDOFF        ?= build/handoff
+HANDOFF_WORK   ?= $(HANDOFF)_work
+HANDOFF_LIMITS ?= signoff/kingbird.limits.toml
 
 # Netlists and the abstract come from OpenROAD itself, and the read-back
 # checks run in OpenSTA.
@@ -28,13 +29,22 @@ HANDOFF_VIEWS := $(HANDOFF)/kingbird.gds $(HANDOFF)/kingbird.lef \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/kingbird_$(mode).sdc) \
                  $(HANDOFF)/kingbird_scan_chains.txt
 
-.PHONY: handoff handoff-views handoff-check handoff-results
+.PHONY: handoff handoff-views handoff-check handoff-results handoff-eco1 handoff-check-eco1
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check
 
 handoff-views: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
+
+# The same views of the release 1.1 ECO layout, in their own folders
+HANDOFF_ECO1 := RESULTS=$(ECO_RESULTS) HANDOFF=build/handoff_eco1 HANDOFF_LIMITS=signoff/kingbird_eco1.limits.toml
+
+handoff-eco1:
+	$(MAKE) --no-print-directory handoff $(HANDOFF_ECO1)
+
+handoff-check-eco1:
+	$(MAKE) --no-print-directory handoff-check $(HANDOFF_ECO1)
 
 # ------------------------------------------------------------------------------
 #  Final layout
@@ -150,7 +160,7 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/kingbird_func_model.sdc
 	python3 scripts/check_handoff_layout.py --def $(RESULTS)/final.def \
 	    --lef $(HANDOFF)/kingbird.lef --gds $(HANDOFF)/kingbird.gds \
 	    --netlist $(HANDOFF)/kingbird.v --pg-netlist $(HANDOFF)/kingbird_pg.v \
-	    --limits signoff/kingbird.limits.toml \
+	    --limits $(HANDOFF_LIMITS) \
 	    --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map || status=1; \
 	python3 scripts/check_handoff_liberty.py --handoff $(HANDOFF) --def $(RESULTS)/final.def \
 	    --spef $(HANDOFF_RC) --sdc $(HANDOFF_WORK)/kingbird_func_model.sdc \

@@ -10,7 +10,8 @@
 # and latch clock pins and the SRAMs' A_CLK and A_BIST_CLK), prints one row of
 # the table and exits 1 when a limit is exceeded or the measurement cannot be
 # made. The limits are the specification's: insertion delay at most 3.0 ns,
-# skew at most 0.6 ns, at every corner and mode.
+# skew at most 0.6 ns, at every corner and mode. Extracted parasitics are
+# written to CLOCK_TREE_OUT (build/clock_tree).
 #
 # Only one corner is loaded a session, since a pin's arrival property is the
 # worst over all loaded corners.
@@ -100,8 +101,12 @@ if {[info exists env(CLOCK_TREE_SPEF)] && $env(CLOCK_TREE_SPEF) ne ""} {
 } elseif {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $cells/rcx_patterns.rules
-    file mkdir build/clock_tree
-    set spef build/clock_tree/$mode.$corner.spef
+    set out build/clock_tree
+    if {[info exists env(CLOCK_TREE_OUT)] && $env(CLOCK_TREE_OUT) ne ""} {
+        set out $env(CLOCK_TREE_OUT)
+    }
+    file mkdir $out
+    set spef $out/$mode.$corner.spef
     write_spef $spef
     read_spef $spef
     set parasitics "extracted, $spef"

@@ -4,12 +4,14 @@
 #  Four-state run of the reset bench on RTL or netlist
 # ==============================================================================
 #
-#  run.sh rtl            the RTL of design.json
+#  run.sh rtl            the RTL of the design JSON
 #  run.sh NETLIST.v      a synthesized or final netlist, with the kit's cells
 #  run.sh LAYOUT.def     the netlist of a layout
 #
 #  SIMULATE names the simulator's script and OPENROAD the OpenROAD binary (the
-#  Makefile passes both).
+#  Makefile passes both). DESIGN_JSON names the design (design.json),
+#  FOUR_STATE_ID the ID register value of a later release (hex), and
+#  FOUR_STATE_OUT the output folder (build/four_state).
 
 set -u
 
@@ -19,7 +21,8 @@ cd "$root"
 simulate=${SIMULATE:-bash tools/simulate.sh}
 openroad=${OPENROAD:-openroad}
 design=${1:-rtl}
-out=build/four_state
+design_json=${DESIGN_JSON:-design.json}
+out=${FOUR_STATE_OUT:-build/four_state}
 mkdir -p "$out"
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -28,7 +31,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 # sources
 if [ "$design" = rtl ]; then
     name=rtl
-    mapfile -t sources < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+    mapfile -t sources < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design_json")
     options=(--define FUNCTIONAL)
 else
     if [ ! -f "$design" ]; then
@@ -65,6 +68,9 @@ log=$out/$name.log
 } > "$file_list"
 
 # run
+if [ -n "${FOUR_STATE_ID:-}" ]; then
+    options+=(--plusarg "+id=$FOUR_STATE_ID")
+fi
 $simulate "${options[@]}" tb_four_state "$file_list" "$log"
 status=$?
 

@@ -41,6 +41,15 @@ module tb_four_state;
   localparam logic [1:0]  TRANS_IDLE       = 2'b00;
   localparam logic [1:0]  TRANS_NONSEQ     = 2'b10;
 
+  // ID of the release under test, +id=HEX for a later one
+  logic [31:0] id_value;
+
+  initial begin
+    if (!$value$plusargs("id=%h", id_value)) begin
+      id_value = ID_VALUE;
+    end
+  end
+
   // ==========================================================================
   // Design
   // ==========================================================================
@@ -365,7 +374,7 @@ module tb_four_state;
     logic [31:0] rdata;
 
     ahb_read(REG_ID, rdata);
-    if (rdata !== ID_VALUE) begin
+    if (rdata !== id_value) begin
       $error("four-state: ID reads %h", rdata);
     end
     ahb_write(REG_SCRATCH, 32'hA5C3_0F96);

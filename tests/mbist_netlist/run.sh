@@ -7,7 +7,8 @@
 #  run.sh [DESIGN]   a layout DEF or a Verilog netlist; by default final.def of
 #                    the flow, else the newer of its 5_2_route.def and 4_cts.def
 #
-#  SIMULATE names the simulator's script and OPENROAD the OpenROAD binary.
+#  SIMULATE names the simulator's script and OPENROAD the OpenROAD binary,
+#  and MBIST_NETLIST_OUT the output folder (build/mbist_netlist).
 #  FAULTY=1 gives u_ch1.u_limit_table a stuck-at cell, and FAULTY=PATH the
 #  memory wrapper at PATH (u_ch0.u_raw1, for example), so that the run must
 #  fail in that memory's segment.
@@ -20,7 +21,7 @@ cd "$root"
 simulate=${SIMULATE:-bash tools/simulate.sh}
 openroad=${OPENROAD:-openroad}
 results=${RESULTS:-build/kingbird}
-out=build/mbist_netlist
+out=${MBIST_NETLIST_OUT:-build/mbist_netlist}
 mkdir -p "$out"
 
 # design

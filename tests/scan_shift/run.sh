@@ -8,7 +8,8 @@
 #                    stitched DEF of the flow
 #
 #  SIMULATE names the simulator's script and OPENROAD the OpenROAD binary
-#  (the Makefile passes both). ORDER overrides the flow's chain order file.
+#  (the Makefile passes both). ORDER overrides the flow's chain order file,
+#  and SCAN_SHIFT_OUT the output folder (build/scan_shift).
 
 set -u
 
@@ -19,7 +20,7 @@ simulate=${SIMULATE:-bash tools/simulate.sh}
 openroad=${OPENROAD:-openroad}
 results=${RESULTS:-build/kingbird}
 order=${ORDER:-$results/scan_chains.txt}
-out=build/scan_shift
+out=${SCAN_SHIFT_OUT:-build/scan_shift}
 mkdir -p "$out"
 
 # stitched design, latest stage first

@@ -1,0 +1,111 @@
+{
+  "top": "kingbird",
+  "files": [
+    "build/kingbird_eco1/src/rtl/kb_clock_gate.sv",
+    "build/kingbird_eco1/src/rtl/kb_clock_mux.sv",
+    "build/kingbird_eco1/src/rtl/kb_sync.sv",
+    "build/kingbird_eco1/src/rtl/kb_reset_sync.sv",
+    "build/kingbird_eco1/src/rtl/kb_sram_port.sv",
+    "build/kingbird_eco1/src/rtl/kb_sram_512x32.sv",
+    "build/kingbird_eco1/src/rtl/kb_sram_256x32.sv",
+    "build/kingbird_eco1/src/rtl/kb_sram_256x16.sv",
+    "build/kingbird_eco1/src/rtl/kb_sample_in.sv",
+    "build/kingbird_eco1/src/rtl/kb_timing_recovery.sv",
+    "build/kingbird_eco1/src/rtl/kb_equalizer.sv",
+    "build/kingbird_eco1/src/rtl/kb_sincos_table.sv",
+    "build/kingbird_eco1/src/rtl/kb_carrier_loop.sv",
+    "build/kingbird_eco1/src/rtl/kb_measure.sv",
+    "build/kingbird_eco1/src/rtl/kb_history.sv",
+    "build/kingbird_eco1/src/rtl/kb_channel_regs.sv",
+    "build/kingbird_eco1/src/rtl/kb_mbist.sv",
+    "build/kingbird_eco1/src/rtl/kb_channel.sv",
+    "build/kingbird_eco1/src/rtl/kb_trigger.sv",
+    "build/kingbird_eco1/src/rtl/kb_ahb_slave.sv",
+    "build/kingbird_eco1/src/rtl/kb_bus_bridge.sv",
+    "build/kingbird_eco1/src/rtl/kb_registers.sv",
+    "build/kingbird_eco1/src/rtl/kb_ijtag_network.sv",
+    "build/kingbird_eco1/src/rtl/kingbird.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kingbird_tb",
+    "files": [
+      "build/kingbird_eco1/src/tb/kingbird_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=trigger",
+      "+test=reset",
+      "+test=tck_stopped +then=single",
+      "+test=ahb_access",
+      "+test=ppm",
+      "+test=ahb_wait",
+      "+test=spacing",
+      "+test=mbist",
+      "+test=drain"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/kingbird.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
