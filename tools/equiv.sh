@@ -8,8 +8,9 @@
 #
 #  EQ_TAPS must match the netlist's synthesis ("default" keeps the RTL's), and
 #  OPENROAD names the OpenROAD binary that writes a layout's netlist.
-#  DESIGN_JSON names the design whose RTL is the reference (design.json), and
-#  EQUIV_OUT the output folder (build/equiv).
+#  DESIGN_JSON names the design whose RTL is the reference (design.json),
+#  EQUIV_OUT the output folder (build/equiv), and EQ_THREADS and EQ_BUDGET the
+#  proof's threads and wall-clock budget in seconds (4 and 600).
 
 set -u
 
@@ -24,6 +25,8 @@ design=$1
 eq_taps=${EQ_TAPS:-default}
 openroad=${OPENROAD:-openroad}
 design_json=${DESIGN_JSON:-design.json}
+threads=${EQ_THREADS:-4}
+budget=${EQ_BUDGET:-600}
 start=$SECONDS
 
 fail() {
@@ -142,6 +145,8 @@ fi
 sed -e "s|@CELLS@|$cells|g" \
     -e "s|@SRAMS@|$srams|g" \
     -e "s|@STAGES@|$synth/stages|g" \
+    -e "s|^threads: .*|threads:       $threads|" \
+    -e "s|^budget_wall_s: .*|budget_wall_s: $budget|" \
     tools/equiv_job.yaml > "$work/job.yaml"
 
 # eqcheck runs in the real folder, with its inputs one folder below.
