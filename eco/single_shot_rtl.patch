@@ -5,15 +5,16 @@
 
 --- a/rtl/kb_channel.sv
 +++ b/rtl/kb_channel.sv
-@@ -35,6 +35,7 @@
+@@ -35,6 +35,8 @@
    output logic        cfg_arm,
    input  logic        hist_event,
    input  logic [31:0] hist_event_index,
++  input  logic        fire_event,
 +  output logic        event_hold,
  
    input  logic        bist_enable,
    input  logic        mbist_start,
-@@ -203,6 +204,7 @@
+@@ -203,6 +205,7 @@
      .cfg_mod           (cfg_mod),
      .cfg_hist_enable   (cfg_hist_enable),
      .cfg_freeze_enable (cfg_freeze_enable),
@@ -21,11 +22,11 @@
      .cfg_hist_post     (cfg_hist_post),
      .hist_rearm        (hist_rearm),
      .cfg_tim_kp        (cfg_tim_kp),
-@@ -220,6 +222,7 @@
+@@ -220,6 +223,7 @@
      .tap_set           (tap_set),
      .tap_busy          (tap_busy),
      .frozen            (frozen),
-+    .hist_event        (hist_event),
++    .hist_event        (fire_event),
      .smp_dropped       (smp_dropped),
      .meas_valid        (meas_valid),
      .smp_valid         (smp_valid)
@@ -129,7 +130,7 @@
    localparam logic [7:0] ADDR_STATUS      = 8'h04;
 --- a/rtl/kb_trigger.sv
 +++ b/rtl/kb_trigger.sv
-@@ -13,11 +13,13 @@
+@@ -13,17 +13,21 @@
    input  logic [31:0] ch0_meas_index,
    input  logic [7:0]  ch0_trig_mask,
    input  logic        ch0_armed,
@@ -143,7 +144,23 @@
  
    output logic        trig_valid,
    output logic [40:0] trig_event,
-@@ -86,8 +88,8 @@
+ 
+   output logic        ch0_hist_event,
+   output logic        ch1_hist_event,
++  output logic        ch0_fire_event,
++  output logic        ch1_fire_event,
+   output logic [31:0] hist_event_index,
+ 
+   output logic [31:0] event_count,
+@@ -58,6 +62,7 @@
+   logic [1:0]  queue_valid;
+   logic [40:0] queue_event [2];
+   logic [1:0]  queue_valid_next;
++  logic        head_valid_copy;
+   logic [40:0] queue_event_next [2];
+ 
+   logic [1:0]  log_valid;
+@@ -86,8 +91,8 @@
        qual_event[0] <= 41'd0;
        qual_event[1] <= 41'd0;
      end else begin
@@ -154,34 +171,59 @@
        qual_event[0] <= {1'b0, ch0_qualified, ch0_meas_index};
        qual_event[1] <= {1'b1, ch1_qualified, ch1_meas_index};
      end
+@@ -150,6 +155,20 @@
+   assign ch1_hist_event   = queue_valid[0] & queue_event[0][40];
+   assign hist_event_index = queue_event[0][31:0];
+ 
++  // The same event again for the fired bits, from a second copy of the
++  // head's valid bit. The first copy's output is routed on the top metal
++  // layers of release 1.0, which the metal-only change leaves as they are.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      head_valid_copy <= 1'b0;
++    end else begin
++      head_valid_copy <= queue_valid_next[0];
++    end
++  end
++
++  assign ch0_fire_event = head_valid_copy & ~queue_event[0][40];
++  assign ch1_fire_event = head_valid_copy & queue_event[0][40];
++
+   // ==========================================================================
+   // Event log writer
+   // ==========================================================================
 --- a/rtl/kingbird.sv
 +++ b/rtl/kingbird.sv
-@@ -102,6 +102,8 @@
+@@ -102,6 +102,10 @@
    logic [7:0]  ch1_trig_mask;
    logic        ch1_armed;
    logic        ch0_hist_event;
 +  logic        ch0_hold;
 +  logic        ch1_hold;
++  logic        ch0_fire_event;
++  logic        ch1_fire_event;
    logic        ch1_hist_event;
    logic [31:0] hist_event_index;
    logic [31:0] event_count;
-@@ -267,6 +269,7 @@
+@@ -267,6 +271,8 @@
      .cfg_arm            (ch0_armed),
      .hist_event         (ch0_hist_event),
      .hist_event_index   (hist_event_index),
++    .fire_event         (ch0_fire_event),
 +    .event_hold         (ch0_hold),
      .bist_enable        (bist_enable),
      .mbist_start        (seg_start[0]),
      .mbist_select       (seg_select[0]),
-@@ -302,6 +305,7 @@
+@@ -302,6 +308,8 @@
      .cfg_arm            (ch1_armed),
      .hist_event         (ch1_hist_event),
      .hist_event_index   (hist_event_index),
++    .fire_event         (ch1_fire_event),
 +    .event_hold         (ch1_hold),
      .bist_enable        (bist_enable),
      .mbist_start        (seg_start[1]),
      .mbist_select       (seg_select[1]),
-@@ -324,11 +328,13 @@
+@@ -324,15 +332,19 @@
      .ch0_meas_index      (ch0_meas_index),
      .ch0_trig_mask       (ch0_trig_mask),
      .ch0_armed           (ch0_armed),
@@ -195,3 +237,9 @@
      .trig_valid          (trig_valid),
      .trig_event          (trig_event),
      .ch0_hist_event      (ch0_hist_event),
+     .ch1_hist_event      (ch1_hist_event),
++    .ch0_fire_event      (ch0_fire_event),
++    .ch1_fire_event      (ch1_fire_event),
+     .hist_event_index    (hist_event_index),
+     .event_count         (event_count),
+     .log_pointer         (log_pointer),

@@ -107,10 +107,11 @@ proc spare_flop {inst_name q d clock reset scan_enable scan_in} {
 # ------------------------------------------------------------------------------
 
 # The queue head's valid bit runs on Metal5 and TopMetal1, which the change
-# keeps, so it cannot gain a load. A spare flip-flop beside it copies it from
-# its next state (queue_valid[1] or either qualified event) and drives both
-# register units. It joins clk leaf 143 and chain 11 after rb_rdata[20] of
-# the global registers, on the same leaf.
+# keeps, so it cannot gain a load. The RTL's second copy (head_valid_copy) is
+# a spare flip-flop beside it, loaded from the same next state (queue_valid[1]
+# or either qualified event), and drives both register units. It joins clk
+# leaf 143 and chain 11 after rb_rdata[20] of the global registers, on the
+# same leaf.
 set group spare_shared_00
 set queue_next_1  [existing {u_trigger.queue_valid[1]} sg13g2_sdfrbpq_1]
 set qualified_0_q [existing {u_trigger.qual_valid[0]} sg13g2_sdfrbpq_1]
