@@ -163,9 +163,16 @@ mbist-netlist:
 	SIMULATE="$(SIMULATE)" OPENROAD="$(OPENROAD)" MBIST_NETLIST_OUT=build/mbist_netlist$(CHECK_SUFFIX) \
 	    bash tests/mbist_netlist/run.sh
 
-# the last netlist of the flow against the RTL
+# The last netlist of the flow against the RTL. Release 1.1's netlist keeps
+# release 1.0's datapath, which the patched sources' synthesis builds
+# differently, so its proof gives fewer hints and takes 8 threads and a
+# longer budget (about 3 minutes on 8 threads against more than 10 on 4).
+EQ_THREADS ?= 4
+EQ_BUDGET  ?= 600
+
 equivalence:
 	OPENROAD="$(OPENROAD)" EQ_TAPS=$(EQ_TAPS) EQUIV_OUT=build/equiv$(CHECK_SUFFIX) \
+	    EQ_THREADS=$(EQ_THREADS) EQ_BUDGET=$(EQ_BUDGET) \
 	    bash tools/equiv.sh $(RESULTS)/final.def
 
 CLOCK_TREE_OUT ?= build/clock_tree$(CHECK_SUFFIX)
@@ -221,7 +228,8 @@ project-checks: four-state scan-shift mbist-netlist equivalence clock-tree-check
 # Each check runs again on the ECO's results and patched design. That level
 # has no placement stage, so the floorplan check reads its final DEF.
 ECO_LEVEL := RESULTS=$(ECO_RESULTS) DESIGN_JSON=$(ECO_DESIGN_JSON) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
-             CHECK_SUFFIX=_eco1 DESIGN_ID=4B420101 FLOORPLAN_DEF=$(ECO_RESULTS)/final.def
+             CHECK_SUFFIX=_eco1 DESIGN_ID=4B420101 FLOORPLAN_DEF=$(ECO_RESULTS)/final.def \
+             EQ_THREADS=8 EQ_BUDGET=1200
 
 $(ECO_CHECKS): %-eco1: eco-source
 	$(MAKE) --no-print-directory $* $(ECO_LEVEL)

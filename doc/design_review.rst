@@ -265,7 +265,68 @@ findings below were each fixed at their cause on a new layout.
        minutes in run ci15, still 82 s over its aim.
      - ``bash .ci/run`` on a clean clone (section 8.8)
 
-4. Checked and found sound
+4. Findings from the review of the release 1.1 plan
+===================================================
+
+The plan of release 1.1, the single acquisition mode as a metal-only ECO,
+was reviewed before the change was made, by a reviewer who had the
+requirements, the architecture, the plan and the released design. The plan
+was fixed for each finding below. Runs of the release 1.1 records are those
+of section 9 of the run records.
+
+.. list-table:: Release 1.1 review findings
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Single = 1, freeze on. Event A is accepted in cycle c and sets fired at
+       the qualifier; a rearm in c+1 clears it; A reaches the queue head in
+       c+2 and freezes the history; the next symbol finds fired = 0 and event
+       B leaves, is logged and sets fired without freezing. One rearm lets two
+       events out and the history holds A's window.
+     - medium
+     - Fired is set by the history event at the queue head, where the freeze
+       is set, and the arm rise and rearm win in the same cycle. Single and
+       fired sit in the channel's register unit and only the hold crosses to
+       the qualifier.
+     - Testbench run ``test=single`` (in the bench as ``test=tck_stopped
+       then=single``), whose race part moves a rearm across every cycle from
+       qualification to history event and checks that exactly one event is
+       frozen after it and later ones are held
+   * - E-2
+     - The nets whose pins change are destroyed and rerouted; the router takes
+       Metal5 for long runs and moves neighbouring wires and the clock trunk,
+       so the frozen check fails on Metal5, TopVia1 and TopMetal1.
+     - high
+     - The ECO nets are routed on Metal2 to Metal4 in a scratch session in
+       which every other net holds its wires as special wires, and spliced
+       into the routed database. Every release 1.0 net of the change must lie
+       below Metal5; the queue head's valid bit, which does not, is copied by
+       a spare flip-flop.
+     - ``frozen`` of level kingbird_eco1: Metal5, TopVia1 and TopMetal1
+       unchanged, 107 nets rerouted (runs section 9.2)
+   * - E-3
+     - With single and fired on spare flip-flops whose scan pins stay tied, a
+       stuck-at fault on fired or on the hold passes every scan pattern, and
+       no check reports an unscanned functional flip-flop.
+     - medium
+     - The five used spare flip-flops join chains 8, 11 and 13 in metal,
+       beside flip-flops of the same clk leaf, and the chain order follows.
+     - ``make scan-shift-eco1`` through every chain of the ECO netlist
+       (runs section 9.4)
+   * - E-4
+     - CI already took 31.4 minutes; a full detailed route of the ECO layout
+       after the release 1.0 route would add to it.
+     - low
+     - The ECO stage routes only the ECO nets, in about a minute.
+     - CI's recorded time (runs section 9.6)
+
+5. Checked and found sound
 ==========================
 
 The reviewers recomputed these and found no fault: the 24-cycle and 11-cycle
@@ -275,3 +336,8 @@ history bank every 8 cycles; the IR-drop plan; the idle and partial-load
 estimates; the stage timing of the two-stage multiply, the Farrow interpolator
 and the limit-table read; the I/O budgets; the insertion delay with large
 buffers on the gated branches; and hresetn alone in mid-transfer.
+
+For release 1.1 the reviewer found no fault in the timing of a 1 mm net with
+spare repeaters 222 um apart, the spare counts and kinds near both ends of the
+hold, the free bits CONTROL[6] and STATUS[4], the reset of each domain on the
+new bits, and the crossings and equivalence of the change.

@@ -1112,9 +1112,8 @@ the history kept the first one's window. The history event comes two or three
 cycles after ``meas_valid`` (section 5.5), and a channel's next ``meas_valid``
 comes at least four cycles after it, so ``event_hold`` already shows the event
 when the next symbol is qualified. Single and fired therefore sit in the
-channel's register unit, which already receives the history event, the arm
-rise and the rearm, and only ``event_hold`` crosses to the qualifier at the
-east end of the die.
+channel's register unit, beside the arm rise and rearm strobes, and only
+``event_hold`` crosses to the qualifier at the east end of the die.
 
 12.2 Sources and build
 ----------------------
@@ -1129,53 +1128,87 @@ The ECO stage itself is a script on the routed release 1.0 database.
 12.3 Mapping onto spare cells
 -----------------------------
 
-The new logic is mapped by hand onto spare cells, in a short netlist edit
-script that names each cell and net it uses. The spares take the functions
-below.
+The new logic is mapped by hand onto spare cells in a short netlist edit
+script, ``flow/7_1_eco.tcl``, which names each cell and net that it uses.
+Each net of release 1.0 that it reads is checked first: its driver must be
+the cell read off the release 1.0 database, its loads must stay within the
+library's fanout limit of 8, and it must have no wire above Metal4
+(section 12.4). The spares are taken from the groups below.
 
-==================  =================================================================
-Spare cell          Function in release 1.1
-==================  =================================================================
-sg13g2_sdfrbpq_1    ``cfg_single`` and ``fired``, two in a group beside each
-\                   channel's register unit
-sg13g2_nand2_2      next state of ``fired``, ``event_hold``, the gate at the
-\                   qualifier and ID bit 0, with the inverters as AND and OR
-sg13g2_nor2_2       as sg13g2_nand2_2
-sg13g2_inv_2        inversion, and repeaters on the ``event_hold`` net
-sg13g2_mux2_2       load of ``cfg_single``, and the read data of CONTROL[6] and
-\                   STATUS[4]
-==================  =================================================================
+=================  ==================  ==================================================
+Group              Place (um)          Function in release 1.1
+=================  ==================  ==================================================
+spare_ch0_06       1862, 809           channel 0: ``cfg_single``, ``fired``, their next
+                                       state, ``event_hold`` and CONTROL[6] read data
+spare_ch1_06       1862, 1028          the same for channel 1
+spare_ch0_05       1663, 809           channel 0: STATUS[4] read data
+spare_ch1_05       1663, 1028          channel 1: STATUS[4] read data
+spare_ch0_16       2107, 586           channel 0: repeater on ``event_hold``
+spare_shared_00    2329, 1028          copy of the queue head's valid bit, channel 1's
+                                       qualifier gate and repeater, STATUS decode buffer
+spare_shared_02    2329, 586           channel 0's qualifier gate, ID bit 0, queue
+                                       channel bit buffers
+=================  ==================  ==================================================
 
-The spares of a channel's change are taken from the groups in its own region,
-and ID bit 0 from a group beside the global register unit.
+The change takes 46 spares: 5 sg13g2_sdfrbpq_1, 8 sg13g2_nand2_2, 11
+sg13g2_nor2_2, 14 sg13g2_inv_2 and 8 sg13g2_mux2_2. A multiplexer loads
+``cfg_single`` from write data bit 6 when the channel's CONTROL write strobe
+is high. The next state of ``fired`` is (``fired`` OR set) AND NOT clear, in
+NAND, NOR and inverter cells, with the set term from ``cfg_single``, the queue
+head's valid bit and its channel bit, and the clear term from the arm rise and
+rearm strobe flip-flops. The read data of CONTROL[6] and STATUS[4] enter one
+input of the gate that already forms bit 6 or bit 4 of the read data register,
+through a multiplexer that forces that input to its active level when the
+register is addressed and the bit is 1. At the qualifier a multiplexer clears
+the next state of ``qual_valid`` while ``event_hold`` is high, and ID bit 0 is
+set the same way in the global read data. Constants come from a tie cell of
+the same group that keeps other loads.
+
+Two signals are not tapped where the RTL would suggest. The queue head's
+valid bit runs on Metal5 and TopMetal1, which must stay as released, so a
+spare flip-flop beside the trigger unit holds a copy of it, loaded from its
+next state (queue_valid[1] or either channel's qualified event) in the same
+cycle. The queue head's channel bit and the STATUS address decode start paths
+that have little slack or a long wire already, so each is buffered by a
+spare inverter beside its driver, which then drives the long wires to both
+register units.
 
 No cell is added, removed, moved or resized. The inputs of a used spare leave
 their tie cells for the nets of the change, and the tie cells stay in place
-with the inputs that remain. Each spare flip-flop's clock pin joins a leaf net
-of the ungated clk tree near it that stays within the library's fanout limit
-of 8 with the new sink, and its reset pin joins the synchronized rst_n net.
-``event_hold`` runs from a channel's register unit to the qualifier in
-u_trigger, and spare inverters along it serve as repeaters where the wire
-needs them.
+with the inputs that remain. Each spare flip-flop's clock pin joins an
+ungated clk leaf near it that stays within the fanout limit of 8 with the new
+sinks (leaves 28, 66 and 143), and its reset pin joins a buffer net of the
+synchronized rst_n.
 
 The design has full scan, so each used spare flip-flop joins a scan chain in
-metal. Its scan enable comes from a nearby scan_en net and its scan data from
-a nearby chain flip-flop, and the flip-flop that followed that one takes the
-spare's output as its scan data. The chain lengths delivered with the netlist
-and the scan shift simulation follow the new order.
+metal. Its scan enable comes from a nearby scan_en buffer net and its scan
+data from a chain flip-flop on the same clk leaf, so that the shift path has
+no skew, and the flip-flop that followed that one takes the spare's output.
+Chain 13 gains channel 0's two flip-flops after cfg_avg_limit[3], chain 8
+channel 1's after cfg_avg_limit[8], and chain 11 the queue valid copy after
+the global rb_rdata[20]. The scan chain order delivered with the netlist
+follows the new order.
 
 12.4 Routing
 ------------
 
-The ECO nets are the nets whose pins change. They are the new nets, the
-strobes and ``hist_event``, which gain loads, the qualifier's input, the read
-data, and the clk, reset and scan nets that gain a spare. They are routed on the ECO netlist
-and the placement of release 1.0 with every other net held and with Metal4 as
-the top routing layer. Their wiring then replaces their old wiring in the
-routed database, so that Metal5, TopVia1 and TopMetal1, which carry the grid
-and the clock trunk, keep every shape. If the ECO nets cannot be routed within
-Metal4, the list of frozen layers is narrowed, and the run record states which
-masks change and why.
+The ECO nets are the 107 nets whose pins change: 46 new nets, 27 tie nets of
+the used groups, 14 signals that gain loads, 3 clk leaves, 3 resets, 3 scan
+enables, 3 chain links, 7 gate inputs that move to a spare, and one net
+whose Metal2 wire ran over a spare flip-flop's output pin and left it no
+access point. They lose their wires and are routed in a scratch session,
+``flow/7_2_eco_route.tcl``, from the edited DEF. In that session every other
+net is a special net, and those within 150 um of the change keep their wires
+as special wires, so that the router takes them as fixed and can neither move
+nor rip them up. The ECO nets are routed on Metal2 to Metal4 only. Their
+wiring then replaces their entries in the edited DEF, and Metal5, TopVia1 and
+TopMetal1, which carry the grid and the clock trunk, keep every shape.
+
+A net that gains a load is routed again whole, so every release 1.0 net of
+the change must lie below Metal5. Seven of the first choices of tap did not,
+and were replaced by copies of the same signal, by a buffer beside the
+driver, or, for the queue head's valid bit, by the copy flip-flop of section
+12.3.
 
 12.5 Sign-off
 -------------
@@ -1184,17 +1217,18 @@ Release 1.1 is signed off as its own level, ``kingbird_eco1``, with exactly the
 limits of release 1.0. Its reference is the synthesized netlist of the patched
 RTL, and its frozen-layout check compares the ECO layout with the release 1.0
 final database. The check requires the base layers, ports, pins, pin order,
-outline and grid layers to be unchanged, and no cell to be added, removed,
-moved or resized. The
-release 1.0 level ``kingbird`` keeps its configuration and stays signed off.
+outline, Metal5, TopVia1 and TopMetal1 to be unchanged, no cell to be added,
+removed, moved or resized, and exactly the 107 ECO nets to be routed again.
+The release 1.0 level ``kingbird`` keeps its configuration and stays signed
+off.
 
 ``make signoff`` rebuilds release 1.0, applies the ECO and signs off both
 levels. Timing is checked in every mode and corner as for release 1.0, with
 the new clock sinks in the skew. The scan shift simulation runs through every
 chain of the ECO netlist, and the four-state simulation and memory BIST run on
 it too. Every release 1.0 run of the testbench is run on the ECO design, where
-only the ID value changes, and runs of single acquisition are added, among
-them a rearm in each cycle from an event's qualification to its history event.
-CI builds
-both levels through routing and proves each final netlist equal to its RTL,
-the ECO netlist to the patched copy.
+only the ID value and the CONTROL read mask change, and runs of single
+acquisition are added, among them a rearm in each cycle from an event's
+qualification to its history event. CI builds both levels through routing and
+proves each final netlist equal to its RTL, the ECO netlist to the patched
+copy.

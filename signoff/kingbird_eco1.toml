@@ -18,8 +18,8 @@ gds   = "$results/final.gds"
 [frozen]
 start  = "build/kingbird/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal5", "TopVia1", "TopMetal1"]
-reason = "release 1.1 is a metal-only change on the release 1.0 spare cells, so the base masks stay valid, and the ECO nets are routed up to Metal4 so that the grid and clock trunk layers keep every shape"
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "release 1.1 is a metal-only change on the release 1.0 spare cells, so the base masks stay valid, and the ECO nets are routed on Metal2 to Metal4 so that Via4 and the grid and clock trunk layers above it keep every shape"
 
 [[goal]]
 figure = "cells_added"
@@ -62,10 +62,9 @@ sdc  = ["constraints/shift.sdc"]
 name = "bist"
 sdc  = ["constraints/bist.sdc"]
 
-# The release leaves the kit's extra DRC rules out at this size, and with
-# them a run on this die takes over an hour; sign-off runs as the release.
-[decks]
-extra_rules = false
+# The release leaves the kit's extra DRC rules out at this size. They are
+# not turned off here, so that a drc run of its own without the release
+# bars (over an hour on this die) checks them on the release 1.1 GDS.
 
 # ----------------------------------------------------------------------------
 # Memories
