@@ -148,6 +148,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--order", help="chain order file of the flow")
     parser.add_argument("--depths", required=True, help="output: depth and inversion of each chain")
+    parser.add_argument("--used-spares", help="spare cells that a metal-only change put to use: master and name a line")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
@@ -203,19 +204,24 @@ def main():
 
     # Every scan flip-flop is on a chain, but the register that retimes
     # scan_en for the falling-edge registers, which steers the chains, and
-    # the spare flip-flops.
+    # the spare flip-flops that no change has put to use.
+    used = set()
+    if args.used_spares:
+        with open(args.used_spares) as listed:
+            used = {line.split()[1] for line in listed if line.strip()}
     on_chains = set()
     for chain in range(CHAINS):
         on_chains.update(name for name, _ in trace(netlist, chain)[0])
     spares = sorted(name for name, (master, _) in netlist.cells.items()
-                    if SCAN_FLOP.match(master) and name.startswith("spare_"))
+                    if SCAN_FLOP.match(master) and name.startswith("spare_") and name not in used)
     off_chains = sorted(name for name, (master, _) in netlist.cells.items()
                         if SCAN_FLOP.match(master) and name not in on_chains
-                        and not name.startswith("scan_en_retimed") and not name.startswith("spare_"))
+                        and not name.startswith("scan_en_retimed") and name not in spares)
     spares_on_chains = [name for name in spares if name in on_chains]
     scan_flops = sum(1 for master, _ in netlist.cells.values() if SCAN_FLOP.match(master))
-    print(f"scan chains: {scan_flops} scan flip-flops in the netlist, {len(spares)} of them spares, "
-          f"{len(off_chains)} others on no chain")
+    used_flops = sum(1 for name, (master, _) in netlist.cells.items() if name in used and SCAN_FLOP.match(master))
+    print(f"scan chains: {scan_flops} scan flip-flops in the netlist, {len(spares)} of them unused spares, "
+          f"{used_flops} spares in use, {len(off_chains)} others on no chain")
     if spares_on_chains:
         print(f"scan chains: FAIL, spare flip-flops on a chain: {', '.join(spares_on_chains[:5])}")
         return 1

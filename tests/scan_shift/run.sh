@@ -64,7 +64,13 @@ if [ -f "$order" ]; then
 else
     echo "scan shift: $netlist, no chain order file; chains traced from scan_in to scan_out"
 fi
-python3 tests/scan_shift/chains.py "$netlist" "${order_option[@]}" --depths "$out/$name.chains.hex"
+# spares that a metal-only change put to use belong on the chains
+used_option=()
+if [ -f "$results/7_1_eco_spares.txt" ]; then
+    used_option=(--used-spares "$results/7_1_eco_spares.txt")
+    echo "scan shift: spares in use from $results/7_1_eco_spares.txt"
+fi
+python3 tests/scan_shift/chains.py "$netlist" "${order_option[@]}" "${used_option[@]}" --depths "$out/$name.chains.hex"
 trace_status=$?
 
 # shift
