@@ -26,3 +26,11 @@ signoff rel1 clean clone of ed052bc (release bars),ed052bc,0.019,0.000,0.073,0,0
 ci13 clean clone of 1f6c97c (CI; same final DEF),1f6c97c,0.219,0.000,0.086,0,0,2267082,150172
 ci14 clean clone of 7ba5350 (CI 33.7 min; same final DEF),7ba5350,0.219,0.000,0.086,0,0,2267082,150172
 ci15 clean clone of b02dde9 (CI 31.4 min; same final DEF),b02dde9,0.219,0.000,0.086,0,0,2267082,150172
+7_eco release 1.1 first taps (queue head bits loaded; router timing),before 3f2e283,0.155,0.000,0.086,0,0,2267082,150172
+7_eco release 1.1 STATUS decode tapped at its NOR3 (router timing),before 3f2e283,-0.193,-0.286,0.086,0,0,2267082,150172
+7_eco release 1.1 ECO layout (46 spares; 107 nets),58d75c6,0.219,0.000,0.086,0,0,2267082,150172
+signoff eco1a first ECO layout (all but drc; RTL without head_valid_copy),3f2e283,0.019,0.000,0.073,0,0,2267082,150172
+signoff eco1b ECO layout (all but drc; --record),58d75c6,0.019,0.000,0.073,0,0,2267082,150172
+signoff eco1_drc ECO GDS with the extra rules (862 rules; 65.8 min),58d75c6,,,,,0,2267082,150172
+signoff rel11 clean clone of 33be841 (release bars; both levels; 135 min),33be841,0.019,0.000,0.073,0,0,2267082,150172
+ci16 clean clone of 7f5f62a (CI 38.9 min; both levels; same final DEFs),7f5f62a,0.219,0.000,0.086,0,0,2267082,150172
