@@ -257,6 +257,22 @@ chain).
      - 2,760 x 1,840 um, 63.0%, 264 pins on their edges
      - the same
 
+The single acquisition runs of the testbench have known weaknesses, none
+of which is a failing test:
+
+- The sweeps of a rearm and of a write of single across an event's cycles
+  run on channel 0 only, so a channel 1 event behind a channel 0 event of
+  the same cycle, whose history event comes a cycle later, is not swept.
+- A deliberate fault that sets fired at the qualifier (E-1) is caught at one
+  point of the rearm sweep and by the write sweep, and one in which the
+  history event beats a rearm at a single point; no other run catches
+  either.
+- The bench infers the cycle of a rearm or write from the sweep, so a design
+  that moved every such effect by one cycle alike would still fit.
+- Every single acquisition run uses QPSK, the REGION cause and a
+  post-trigger length of 4, and checks the freeze on the measurement bank
+  alone.
+
 9.5 Hand-off
 ============
 

@@ -78,6 +78,10 @@ Open, and listed plainly:
   the loops) of release 1.1 on 64 random runs of 20,000 cycles, which found
   no difference (2,087 of 44,362 for release 1.0); the equivalence proof of
   each final netlist against its RTL covers them.
+- The testbench's sweeps of a rearm or a write of single across an event's
+  cycles cover channel 0 only, and two of the three deliberate faults used
+  to test them are caught at one sweep point (runs/9_release_1_1.rst,
+  section 9.4).
 - Density is not checked, and the kit's extra DRC rules ran on release 1.1
   alone (release runs leave them out over 10,000 cells); the ir check is
   static.
