@@ -79,9 +79,9 @@ Open, and listed plainly:
   no difference (2,087 of 44,362 for release 1.0); the equivalence proof of
   each final netlist against its RTL covers them.
 - The testbench's sweeps of a rearm or a write of single across an event's
-  cycles cover channel 0 only, and two of the three deliberate faults used
-  to test them are caught at one sweep point (runs/9_release_1_1.rst,
-  section 9.4).
+  cycles cover channel 0 only, and of the three deliberate faults used to
+  test them, the one in which the history event beats a rearm is caught at
+  a single sweep point (runs/9_release_1_1.rst, section 9.4).
 - Density is not checked, and the kit's extra DRC rules ran on release 1.1
   alone (release runs leave them out over 10,000 cells); the ir check is
   static.
