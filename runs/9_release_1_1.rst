@@ -121,7 +121,7 @@ Via4, Metal5, TopVia1 and TopMetal1 and every base layer keep every shape
 Run eco1a signed off the first complete ECO layout (``signoff run
 signoff/kingbird_eco1.toml --record -j 8``, every group but drc, which ran
 on its own with the extra rules, section 9.3): 29 checks passed, none
-failed, in 39.4 minutes. The eqcheck proof of that netlist (``make
+failed, in 39.4 minutes. The equivalence proof of that netlist (``make
 equivalence-eco1``) then found no relation between the registers: in the
 netlist, fired was set from the spare flip-flop that copies the queue head's
 valid bit, which agrees with the original only from reset on, so the
