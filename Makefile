@@ -7,14 +7,12 @@ SHELL          := /bin/bash
 SIGNOFF_CONFIG ?= signoff/kingbird.toml
 SIGNOFF        := signoff run $(SIGNOFF_CONFIG)
 
+include flow/source.mk
 include flow/flow.mk
-include flow/eco_source.mk
-include flow/eco.mk
 include flow/handoff.mk
 include flow/picture.mk
 
-.PHONY: cases check-cases check-table unit model-tests bench mutants coverage ci signoff \
-        bench-eco1 mutants-eco1 coverage-eco1 early-eco1
+.PHONY: cases check-cases check-table unit model-tests bench mutants coverage ci signoff
 
 # ------------------------------------------------------------------------------
 #  Reference model and vectors
@@ -35,7 +33,8 @@ check-table:
 #  Unit and project tests
 # ------------------------------------------------------------------------------
 
-unit:
+# The unit benches test the patched copy of the RTL.
+unit: source
 	bash tests/unit/timing/run.sh
 	bash tests/unit/equalizer/run.sh
 	bash tests/unit/carrier/run.sh
@@ -50,70 +49,34 @@ model-tests:
 #  Sign-off
 # ------------------------------------------------------------------------------
 
-bench:
+bench: source
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
-mutants:
+mutants: source
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
-coverage:
+coverage: source
 	$(SIGNOFF) --only coverage --out build/signoff/coverage
 
-# release 1.1
-ECO_SIGNOFF_CONFIG := signoff/kingbird_eco1.toml
-ECO_SIGNOFF        := signoff run $(ECO_SIGNOFF_CONFIG)
-
-bench-eco1: eco-source
-	$(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/bench_eco1
-
-mutants-eco1: eco-source
-	$(ECO_SIGNOFF) --only mutants --out build/signoff/mutants_eco1
-
-coverage-eco1: eco-source
-	$(ECO_SIGNOFF) --only coverage --out build/signoff/coverage_eco1
-
-early-eco1: $(ECO_RESULTS)/final.def eco-source
-	$(ECO_SIGNOFF) --early $<
-
-# The whole sign-off: release 1.0 rebuilt to its final layout and GDS, the
-# ECO of release 1.1 applied to it, each level under the release bars, then
-# the project's own checks of each level. Every part runs, but a level whose
-# layout could not be built is not signed off, and the target fails if any
-# part fails.
-SIGNOFF_JOBS    ?= 8
-SIGNOFF_OUT     ?= build/signoff/release
-ECO_SIGNOFF_OUT ?= build/signoff/release_eco1
-PROJECT_CHECKS  := check-floorplan clock-tree-check power-ratios ir-drop scan-shift four-state mbist-netlist equivalence
-ECO_CHECKS      := $(addsuffix -eco1,$(PROJECT_CHECKS))
+# The whole sign-off: the final layout and GDS built from the patched
+# sources, sign-off under the release bars, then the project's own checks.
+# Every part runs, and the target fails if any part fails.
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_OUT    ?= build/signoff/release
+PROJECT_CHECKS := check-floorplan clock-tree-check power-ratios ir-drop scan-shift four-state mbist-netlist \
+                  equivalence memory-pins
 
 signoff:
 	$(MAKE) final
 	@failed=""; \
-	eco_built=1; \
-	echo "=== eco-synth"; \
-	$(MAKE) --no-print-directory eco-synth || { failed="$$failed eco-synth"; eco_built=0; }; \
-	echo "=== eco"; \
-	$(MAKE) --no-print-directory eco || { failed="$$failed eco"; eco_built=0; }; \
 	echo "=== signoff"; \
 	$(SIGNOFF) --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	for check in $(PROJECT_CHECKS); do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ $$eco_built = 1 ]; then \
-	    echo "=== signoff-eco1"; \
-	    $(ECO_SIGNOFF) --release -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff-eco1"; \
-	    for check in $(ECO_CHECKS); do \
-	        echo "=== $$check"; \
-	        $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	    done; \
-	else \
-	    echo "=== release 1.1 not signed off: its layout was not built"; \
-	    failed="$$failed signoff-eco1(not run)"; \
-	    for check in $(ECO_CHECKS); do failed="$$failed $$check(not run)"; done; \
-	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "make signoff: PASS, sign-off of kingbird and kingbird_eco1 and $(words $(PROJECT_CHECKS)) project checks of each"
+	echo "make signoff: PASS, sign-off of kingbird and $(words $(PROJECT_CHECKS)) project checks"
 
 # ------------------------------------------------------------------------------
 #  Continuous integration
@@ -126,19 +89,18 @@ ci:
 #  Project checks beside the sign-off command
 # ------------------------------------------------------------------------------
 
-.PHONY: four-state scan-shift mbist-netlist equivalence clock-tree-check power-ratios ir-drop project-checks \
-        $(ECO_CHECKS) project-checks-eco1
+.PHONY: four-state scan-shift mbist-netlist equivalence clock-tree-check power-ratios ir-drop memory-pins \
+        project-checks
 
 SIMULATE      := bash tools/simulate.sh
 OPENROAD      ?= openroad
 CHECK_MODES   := func shift bist
 CHECK_CORNERS := slow typ fast
 
-# Each level's checks write to their own folders, build/CHECK and the like
-# for release 1.0 and the same names with this suffix for another level.
-# DESIGN_ID is the ID register value of a level other than release 1.0.
+# The checks write to build/CHECK, or with this suffix for another results
+# folder. DESIGN_ID is the ID register value of the patched sources.
 CHECK_SUFFIX  ?=
-DESIGN_ID     ?=
+DESIGN_ID     ?= 4B420102
 
 # Latest stage with a clock tree: a routed DEF, else a database before
 # routing, which keeps the trunk's layers.
@@ -163,10 +125,7 @@ mbist-netlist:
 	SIMULATE="$(SIMULATE)" OPENROAD="$(OPENROAD)" MBIST_NETLIST_OUT=build/mbist_netlist$(CHECK_SUFFIX) \
 	    bash tests/mbist_netlist/run.sh
 
-# The last netlist of the flow against the RTL. Release 1.1's netlist keeps
-# release 1.0's datapath, which the patched sources' synthesis builds
-# differently, so its proof gives fewer hints and takes 8 threads and a
-# longer budget (about 3 minutes on 8 threads against more than 10 on 4).
+# The last netlist of the flow against the RTL.
 EQ_THREADS ?= 4
 EQ_BUDGET  ?= 600
 
@@ -219,20 +178,4 @@ ir-drop:
 	    $(OPENROAD) -no_splash -no_init -exit scripts/ir_drop.tcl > $(IR_OUT).log 2>&1; \
 	    status=$$?; grep "^ir drop" $(IR_OUT).log || tail -20 $(IR_OUT).log; exit $$status
 
-project-checks: four-state scan-shift mbist-netlist equivalence clock-tree-check power-ratios ir-drop
-
-# ------------------------------------------------------------------------------
-#  Project checks of release 1.1
-# ------------------------------------------------------------------------------
-
-# Each check runs again on the ECO's results and patched design. That level
-# has no placement stage, so the floorplan check reads its final DEF.
-ECO_LEVEL := RESULTS=$(ECO_RESULTS) DESIGN_JSON=$(ECO_DESIGN_JSON) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
-             CHECK_SUFFIX=_eco1 DESIGN_ID=4B420101 FLOORPLAN_DEF=$(ECO_RESULTS)/final.def \
-             EQ_THREADS=8 EQ_BUDGET=1200
-
-$(ECO_CHECKS): %-eco1: eco-source
-	$(MAKE) --no-print-directory $* $(ECO_LEVEL)
-
-project-checks-eco1: eco-source
-	$(MAKE) --no-print-directory project-checks $(ECO_LEVEL)
+project-checks: four-state scan-shift mbist-netlist equivalence clock-tree-check power-ratios ir-drop memory-pins

@@ -1,30 +1,30 @@
 {
   "top": "kingbird",
   "files": [
-    "rtl/kb_clock_gate.sv",
-    "rtl/kb_clock_mux.sv",
-    "rtl/kb_sync.sv",
-    "rtl/kb_reset_sync.sv",
-    "rtl/kb_sram_port.sv",
-    "rtl/kb_sram_512x32.sv",
-    "rtl/kb_sram_256x32.sv",
-    "rtl/kb_sram_256x16.sv",
-    "rtl/kb_sample_in.sv",
-    "rtl/kb_timing_recovery.sv",
-    "rtl/kb_equalizer.sv",
-    "rtl/kb_sincos_table.sv",
-    "rtl/kb_carrier_loop.sv",
-    "rtl/kb_measure.sv",
-    "rtl/kb_history.sv",
-    "rtl/kb_channel_regs.sv",
-    "rtl/kb_mbist.sv",
-    "rtl/kb_channel.sv",
-    "rtl/kb_trigger.sv",
-    "rtl/kb_ahb_slave.sv",
-    "rtl/kb_bus_bridge.sv",
-    "rtl/kb_registers.sv",
-    "rtl/kb_ijtag_network.sv",
-    "rtl/kingbird.sv"
+    "build/src/rtl/kb_clock_gate.sv",
+    "build/src/rtl/kb_clock_mux.sv",
+    "build/src/rtl/kb_sync.sv",
+    "build/src/rtl/kb_reset_sync.sv",
+    "build/src/rtl/kb_sram_port.sv",
+    "build/src/rtl/kb_sram_512x32.sv",
+    "build/src/rtl/kb_sram_256x32.sv",
+    "build/src/rtl/kb_sram_256x16.sv",
+    "build/src/rtl/kb_sample_in.sv",
+    "build/src/rtl/kb_timing_recovery.sv",
+    "build/src/rtl/kb_equalizer.sv",
+    "build/src/rtl/kb_sincos_table.sv",
+    "build/src/rtl/kb_carrier_loop.sv",
+    "build/src/rtl/kb_measure.sv",
+    "build/src/rtl/kb_history.sv",
+    "build/src/rtl/kb_channel_regs.sv",
+    "build/src/rtl/kb_mbist.sv",
+    "build/src/rtl/kb_channel.sv",
+    "build/src/rtl/kb_trigger.sv",
+    "build/src/rtl/kb_ahb_slave.sv",
+    "build/src/rtl/kb_bus_bridge.sv",
+    "build/src/rtl/kb_registers.sv",
+    "build/src/rtl/kb_ijtag_network.sv",
+    "build/src/rtl/kingbird.sv"
   ],
   "inc": [],
   "clocks": [
@@ -64,7 +64,7 @@
   "bench": {
     "top": "kingbird_tb",
     "files": [
-      "tb/kingbird_tb.sv"
+      "build/src/tb/kingbird_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -77,7 +77,7 @@
       "+test=partial",
       "+test=trigger",
       "+test=reset",
-      "+test=tck_stopped",
+      "+test=tck_stopped +then=single",
       "+test=ahb_access",
       "+test=ppm",
       "+test=ahb_wait",

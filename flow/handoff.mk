@@ -29,22 +29,13 @@ HANDOFF_VIEWS := $(HANDOFF)/kingbird.gds $(HANDOFF)/kingbird.lef \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/kingbird_$(mode).sdc) \
                  $(HANDOFF)/kingbird_scan_chains.txt
 
-.PHONY: handoff handoff-views handoff-check handoff-results handoff-eco1 handoff-check-eco1
+.PHONY: handoff handoff-views handoff-check handoff-results
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check
 
 handoff-views: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
-
-# The same views of the release 1.1 ECO layout, in their own folders
-HANDOFF_ECO1 := RESULTS=$(ECO_RESULTS) HANDOFF=build/handoff_eco1 HANDOFF_LIMITS=signoff/kingbird_eco1.limits.toml
-
-handoff-eco1:
-	$(MAKE) --no-print-directory handoff $(HANDOFF_ECO1)
-
-handoff-check-eco1:
-	$(MAKE) --no-print-directory handoff-check $(HANDOFF_ECO1)
 
 # ------------------------------------------------------------------------------
 #  Final layout

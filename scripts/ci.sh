@@ -18,13 +18,6 @@ mkdir -p build/ci
 # source lane takes the other 4, as sign-off's -j and within the unit tests'
 # own counts (4 at most). Changing a count inside the layout stages could
 # change the layout; the rule checker's only changes its time.
-#
-# Release 1.1 is an ECO on the final layout of release 1.0, so its layout
-# steps come last in the flow lane and are short. Its early sign-off (nine
-# timing runs) goes beside its netlist checks, and its clock tree check (nine
-# runs) after them. Its sign-off of the sources follows release 1.0's in the
-# source lane, on the same 4 cores, which makes that lane about twice as long
-# and runs it into the patch stage.
 source_jobs=${CI_SOURCE_JOBS:-4}
 lanes=${CI_LANES:-source flow}
 
@@ -81,6 +74,9 @@ source_lane() {
     local lane_start=$SECONDS
     results=build/ci/source.results
 
+    # patched copy of the sources, which every later step reads
+    step source      make source
+
     # model and vectors
     step table       make check-table
     step cases       make check-cases
@@ -100,13 +96,6 @@ source_lane() {
     step bench       make bench    SIGNOFF="$signoff_run"
     step mutants     make mutants  SIGNOFF="$signoff_run"
     step coverage    make coverage SIGNOFF="$signoff_run"
-
-    # release 1.1: patched sources and their synthesis (4 threads)
-    local eco_signoff_run="signoff run signoff/kingbird_eco1.toml -j $source_jobs"
-    step eco_synth      make eco-synth
-    step bench_eco1     make bench-eco1    ECO_SIGNOFF="$eco_signoff_run"
-    step mutants_eco1   make mutants-eco1  ECO_SIGNOFF="$eco_signoff_run"
-    step coverage_eco1  make coverage-eco1 ECO_SIGNOFF="$eco_signoff_run"
 
     echo "END source $((SECONDS - lane_start))" >> "$results"
     echo "source lane ended ($((SECONDS - lane_start)) s)"
@@ -158,25 +147,9 @@ flow_lane() {
     check_pids+=($!)
     check clock_tree      make clock-tree-check &
     check_pids+=($!)
-    wait "${check_pids[@]}"
-
-    # release 1.1: the ECO on the final layout, then its early sign-off and
-    # the same checks of the ECO netlist against the patched design
-    stage eco                  make eco
-    check check_floorplan_eco1 make check-floorplan-eco1
-    check_pids=()
-    check early_eco1           make early-eco1 &
-    check_pids+=($!)
-    check scan_shift_eco1      make scan-shift-eco1 &
-    check_pids+=($!)
-    check four_state_eco1      make four-state-eco1 &
-    check_pids+=($!)
-    check mbist_netlist_eco1   make mbist-netlist-eco1 &
-    check_pids+=($!)
-    check equivalence_eco1     make equivalence-eco1 &
+    check memory_pins     make memory-pins &
     check_pids+=($!)
     wait "${check_pids[@]}"
-    check clock_tree_eco1      make clock-tree-check-eco1
 
     echo "END flow $((SECONDS - lane_start))" >> "$results"
     echo "flow lane ended ($((SECONDS - lane_start)) s)"

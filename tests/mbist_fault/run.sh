@@ -8,12 +8,27 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${MBIST_FAULT_WORK:-$root/build/tests/mbist_fault}
-stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+rtl_dir=${RTL_DIR:-$root/build/src/rtl}
+stdcell=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-rtl="$root/rtl/kb_clock_gate.sv $root/rtl/kb_sync.sv $root/rtl/kb_sram_port.sv
-     $root/rtl/kb_sram_512x32.sv $root/rtl/kb_sram_256x32.sv $root/rtl/kb_sram_256x16.sv
-     $root/rtl/kb_mbist.sv"
+# RTL under test
+# The shipped RTL is the patched copy, so rtl/ is never taken in its place.
+if [ ! -d "$rtl_dir" ]; then
+  echo "RTL folder $rtl_dir not found, build the patched RTL or set RTL_DIR"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+rtl=""
+for name in kb_clock_gate.sv kb_sync.sv kb_sram_port.sv kb_sram_512x32.sv kb_sram_256x32.sv \
+            kb_sram_256x16.sv kb_mbist.sv; do
+  if [ ! -f "$rtl_dir/$name" ]; then
+    echo "$rtl_dir/$name not found, build the patched RTL or set RTL_DIR"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  rtl="$rtl $rtl_dir/$name"
+done
 cells="$stdcell/sg13g2_udp.v $stdcell/sg13g2_stdcell.v"
 kit_models="$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
             $sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"

@@ -60,7 +60,7 @@ module tb_mbist_fault;
   for (genvar m = 0; m < 5; m++) begin : g_bank
     kb_sram_512x32 u_sram (
       .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
-      .fn_en (1'b0), .fn_we (1'b0), .fn_addr (9'd0), .fn_wdata (32'd0), .fn_rdata (),
+      .fn_en (1'b0), .fn_sel (1'b0), .fn_we (1'b0), .fn_addr (9'd0), .fn_wdata (32'd0), .fn_rdata (),
       .host_req (1'b0), .host_we (1'b0), .host_addr (9'd0), .host_wdata (32'd0),
       .host_done (host_done[m]), .host_rdata (),
       .bist_enable (bist_enable), .bist_sel (bist_sel[m]), .bist_we (bist_we), .bist_re (bist_re),
@@ -71,7 +71,7 @@ module tb_mbist_fault;
 
   kb_sram_256x32 u_tap_store (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
-    .fn_en (1'b0), .fn_we (1'b0), .fn_addr (8'd0), .fn_wdata (32'd0), .fn_rdata (),
+    .fn_en (1'b0), .fn_sel (1'b0), .fn_we (1'b0), .fn_addr (8'd0), .fn_wdata (32'd0), .fn_rdata (),
     .host_req (1'b0), .host_we (1'b0), .host_addr (8'd0), .host_wdata (32'd0),
     .host_done (host_done[5]), .host_rdata (),
     .bist_enable (bist_enable), .bist_sel (bist_sel[5]), .bist_we (bist_we), .bist_re (bist_re),
@@ -81,7 +81,7 @@ module tb_mbist_fault;
 
   kb_sram_256x16 u_limit_table (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
-    .fn_en (1'b0), .fn_we (1'b0), .fn_addr (8'd0), .fn_wdata (16'd0), .fn_rdata (),
+    .fn_en (1'b0), .fn_sel (1'b0), .fn_we (1'b0), .fn_addr (8'd0), .fn_wdata (16'd0), .fn_rdata (),
     .host_req (1'b0), .host_we (1'b0), .host_addr (8'd0), .host_wdata (16'd0),
     .host_done (host_done[6]), .host_rdata (),
     .bist_enable (bist_enable), .bist_sel (bist_sel[6]), .bist_we (bist_we), .bist_re (bist_re),

@@ -44,10 +44,13 @@ module tb_carrier;
   logic [15:0] dec_q;
   logic [7:0]  sym_point;
   logic        sym_overrun;
+  logic        table_sel;
+  logic [7:0]  table_addr;
   logic        err_valid;
   logic [15:0] err_i;
   logic [15:0] err_q;
   logic        lt_en;
+  logic        lt_sel;
   logic [7:0]  lt_addr;
   logic [15:0] lt_rdata;
   logic        meas_valid;
@@ -76,6 +79,8 @@ module tb_carrier;
     .dec_q       (dec_q),
     .sym_point   (sym_point),
     .sym_overrun (sym_overrun),
+    .table_sel   (table_sel),
+    .table_addr  (table_addr),
     .err_valid   (err_valid),
     .err_i       (err_i),
     .err_q       (err_q)
@@ -91,12 +96,15 @@ module tb_carrier;
     .dec_q           (dec_q),
     .sym_point       (sym_point),
     .sym_overrun     (sym_overrun),
+    .table_sel       (table_sel),
+    .table_addr      (table_addr),
     .arm_rise        (arm_rise),
     .cfg_avg_limit   (cfg_avg_limit),
     .cfg_mag_limit   (cfg_mag_limit),
     .cfg_region_mask (cfg_region_mask),
     .cfg_burst_len   (cfg_burst_len),
     .lt_en           (lt_en),
+    .lt_sel          (lt_sel),
     .lt_addr         (lt_addr),
     .lt_rdata        (lt_rdata),
     .meas_valid      (meas_valid),
@@ -110,13 +118,14 @@ module tb_carrier;
   // --------------------------------------------------------------------------
 
   // Read data appears in the second cycle after the enable and is random in
-  // every other cycle, so a read taken in the wrong cycle shows.
+  // every other cycle, so a read taken in the wrong cycle shows. As in the
+  // wrapper, lt_sel selects the functional side and lt_en enables the read.
   logic [15:0] limit_table [0:255];
   logic        table_enable_q;
   logic [7:0]  table_address_q;
 
   always @(posedge clk) begin
-    table_enable_q  <= lt_en;
+    table_enable_q  <= lt_en && lt_sel;
     table_address_q <= lt_addr;
     lt_rdata        <= table_enable_q ? limit_table[table_address_q] : 16'($urandom());
   end
@@ -277,6 +286,20 @@ module tb_carrier;
   // Monitors
   // --------------------------------------------------------------------------
 
+  // lt_sel and lt_addr have no reset, so the rule after reset is that the
+  // limit table is not read in the reset or in the first cycle after it. In
+  // the first edge of a reset lt_sel may still hold its last value.
+  logic rst_n_last = 1'b0;
+
+  always @(posedge clk) begin
+    rst_n_last <= rst_n;
+    if (!rst_n || !rst_n_last) begin
+      check(!lt_en, "limit table enabled in reset or in the first cycle after it");
+    end else if (lt_sel || lt_en) begin
+      check(lt_sel == lt_en, $sformatf("lt_sel %0d with lt_en %0d", lt_sel, lt_en));
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && lt_en) begin
       table_reads++;
@@ -297,7 +320,7 @@ module tb_carrier;
                       expect_symbol[symbols_seen]));
       check(cycle == strobe_cycle[symbols_seen] + 3,
             $sformatf("symbol %0d: sym_valid %0d cycles after eq_valid", symbols_seen, cycle - strobe_cycle[symbols_seen]));
-      check(lt_en && lt_addr == sym_point, $sformatf("symbol %0d: limit table not read with the symbol", symbols_seen));
+      check(lt_en && lt_sel && lt_addr == sym_point, $sformatf("symbol %0d: limit table not read with the symbol", symbols_seen));
       symbols_seen++;
     end
 

@@ -11,16 +11,26 @@ repo="$(cd "$here/../../.." && pwd)"
 work="$repo/build/tests/unit_control"
 mkdir -p "$work"
 
-sources=(
-  "$repo/rtl/kb_sync.sv"
-  "$repo/rtl/kb_reset_sync.sv"
-  "$repo/rtl/kb_ahb_slave.sv"
-  "$repo/rtl/kb_bus_bridge.sv"
-  "$repo/rtl/kb_registers.sv"
-  "$repo/rtl/kb_channel_regs.sv"
-  "$here/tb_memory.sv"
-  "$here/tb_control.sv"
-)
+rtl_dir="${RTL_DIR:-$repo/build/src/rtl}"
+
+# RTL under test
+# The shipped RTL is the patched copy, so rtl/ is never taken in its place.
+if [ ! -d "$rtl_dir" ]; then
+  echo "run.sh: RTL folder $rtl_dir not found, build the patched RTL or set RTL_DIR"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+rtl_files=(kb_sync.sv kb_reset_sync.sv kb_ahb_slave.sv kb_bus_bridge.sv kb_registers.sv kb_channel_regs.sv)
+sources=()
+for name in "${rtl_files[@]}"; do
+  if [ ! -f "$rtl_dir/$name" ]; then
+    echo "run.sh: $rtl_dir/$name not found, build the patched RTL or set RTL_DIR"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  sources+=("$rtl_dir/$name")
+done
+sources+=("$here/tb_memory.sv" "$here/tb_control.sv")
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -CFLAGS -O0 \
        --timescale 1ns/1ps --top-module tb_control --Mdir "$work/obj_dir" -o tb_control \

@@ -21,7 +21,7 @@ module tb_control;
   localparam int WAIT_REGISTER     = 7;
   localparam int WAIT_BACK_TO_BACK = 10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B42_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4B42_0102;
 
   // ==========================================================================
   // Clocks and resets
@@ -102,7 +102,9 @@ module tb_control;
   logic        smp_dropped = 1'b0;
   logic        meas_valid  = 1'b0;
   logic        smp_valid   = 1'b0;
+  logic        hist_event  = 1'b0;
   logic        tap_busy;
+  logic        event_hold;
 
   logic        en_input;
   logic        en_timing;
@@ -223,12 +225,14 @@ module tb_control;
     .en_history        (en_history),
     .cfg_arm           (cfg_arm),
     .arm_rise          (arm_rise),
+    .event_hold        (event_hold),
     .cfg_adapt         (cfg_adapt),
     .cfg_mod           (cfg_mod),
     .cfg_hist_enable   (cfg_hist_enable),
     .cfg_freeze_enable (cfg_freeze_enable),
     .cfg_hist_post     (cfg_hist_post),
     .hist_rearm        (hist_rearm),
+    .hist_event        (hist_event),
     .cfg_tim_kp        (cfg_tim_kp),
     .cfg_tim_ki        (cfg_tim_ki),
     .cfg_car_kp        (cfg_car_kp),
@@ -616,8 +620,9 @@ module tb_control;
     expect_read(16'h0010, 32'hCAFE_F00D);
 
     expect_write(16'h0100, 32'hFFFF_FFFE);
-    expect_read(16'h0100, 32'h0000_003E);
+    expect_read(16'h0100, 32'h0000_007E);
     check(cfg_adapt && cfg_mod == 2'd3 && cfg_hist_enable && cfg_freeze_enable && !cfg_arm, "CONTROL fields");
+    check(!event_hold, "event_hold set with fired clear");
     expect_write(16'h0100, 32'h0000_0000);
 
     expect_write(16'h0108, 32'hFFFF_F3F5);
@@ -1375,6 +1380,83 @@ module tb_control;
     end_test();
   endtask
 
+  task automatic history_event();
+    @(posedge clk);
+    #1;
+    hist_event = 1'b1;
+    @(posedge clk);
+    #1;
+    hist_event = 1'b0;
+  endtask
+
+  task automatic test_single_acquisition();
+    begin_test("single acquisition, fired and hold");
+
+    // without single an event sets nothing
+    history_event();
+    expect_read(16'h012C, 32'h0000_0000);
+    check(!event_hold, "hold without single");
+
+    // an event with single set fires and holds the channel
+    expect_write(16'h0100, 32'h0000_0040);
+    expect_read(16'h0100, 32'h0000_0040);
+    check(!event_hold, "hold before an event");
+    history_event();
+    check(event_hold, "no hold after the event");
+    expect_read(16'h012C, 32'h0000_0010);
+
+    // fired keeps its value with single off and holds again with single on
+    expect_write(16'h0100, 32'h0000_0000);
+    check(!event_hold, "hold with single off");
+    expect_read(16'h012C, 32'h0000_0010);
+    expect_write(16'h0100, 32'h0000_0040);
+    check(event_hold, "no hold when single returned with fired set");
+
+    // a rearm clears fired
+    expect_write(16'h0128, 32'h0001_0010);
+    clk_cycles(2);
+    check(!event_hold, "hold after a rearm");
+    expect_read(16'h012C, 32'h0000_0000);
+
+    // an arm rise clears fired
+    history_event();
+    expect_read(16'h012C, 32'h0000_0010);
+    expect_write(16'h0100, 32'h0000_0041);
+    clk_cycles(2);
+    check(!event_hold, "hold after an arm rise");
+    expect_read(16'h012C, 32'h0000_0000);
+
+    // an arm rise in the cycle of an event wins
+    expect_write(16'h0100, 32'h0000_0040);
+    fork
+      expect_write(16'h0100, 32'h0000_0041);
+      begin
+        @(posedge arm_rise);
+        hist_event = 1'b1;
+        @(posedge clk);
+        #1;
+        hist_event = 1'b0;
+      end
+    join
+    check(!event_hold, "event beat the arm rise of its cycle");
+
+    // a rearm in the cycle of an event wins
+    fork
+      expect_write(16'h0128, 32'h0001_0010);
+      begin
+        @(posedge hist_rearm);
+        hist_event = 1'b1;
+        @(posedge clk);
+        #1;
+        hist_event = 1'b0;
+      end
+    join
+    check(!event_hold, "event beat the rearm of its cycle");
+    expect_read(16'h012C, 32'h0000_0000);
+    expect_write(16'h0100, 32'h0000_0000);
+    end_test();
+  endtask
+
   task automatic test_bist_enable();
     begin_test("BIST enable");
     for (int k = 0; k < 3; k++) begin
@@ -1417,6 +1499,7 @@ module tb_control;
     test_drain_length();
     test_tap_command();
     test_status_and_counters();
+    test_single_acquisition();
     test_bist_enable();
 
     $display("%0d passed, %0d failed", tests_passed, tests_failed);

@@ -9,6 +9,20 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${EQUALIZER_WORK:-$root/build/unit/equalizer}
 symbols=${EQUALIZER_SYMBOLS:-1200}
+rtl_dir=${RTL_DIR:-$root/build/src/rtl}
+
+# RTL under test
+# The shipped RTL is the patched copy, so rtl/ is never taken in its place.
+if [ ! -d "$rtl_dir" ]; then
+  echo "RTL folder $rtl_dir not found, build the patched RTL or set RTL_DIR"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+if [ ! -f "$rtl_dir/kb_equalizer.sv" ]; then
+  echo "$rtl_dir/kb_equalizer.sv not found, build the patched RTL or set RTL_DIR"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 mkdir -p "$work"
 rm -rf "$work/cases" "$work"/*.log
@@ -26,7 +40,7 @@ fi
 if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_equalizer_top --Mdir "$work/obj" -o tb \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-    "$root/rtl/kb_equalizer.sv" "$here/tb_equalizer.sv" "$here/tb_equalizer_top.sv" \
+    "$rtl_dir/kb_equalizer.sv" "$here/tb_equalizer.sv" "$here/tb_equalizer_top.sv" \
     > "$work/build.log" 2>&1; then
   echo "build failed, see $work/build.log"
   echo "0 passed, 1 failed"

@@ -81,6 +81,7 @@ module tb_equalizer #(
   logic               eq_overrun;
   logic               tap_busy;
   logic               ts_en;
+  logic               ts_sel;
   logic               ts_we;
   logic        [7:0]  ts_addr;
   logic        [31:0] ts_wdata;
@@ -110,6 +111,7 @@ module tb_equalizer #(
     .eq_overrun       (eq_overrun),
     .tap_busy         (tap_busy),
     .ts_en            (ts_en),
+    .ts_sel           (ts_sel),
     .ts_we            (ts_we),
     .ts_addr          (ts_addr),
     .ts_wdata         (ts_wdata)
@@ -123,15 +125,17 @@ module tb_equalizer #(
   // Tap store with the wrapper's two-cycle read
   // -------------------------------------------------------------------------
 
+  // As in the wrapper, ts_sel selects the functional side and ts_en enables
+  // the access.
   logic [31:0] store [256];
   logic [31:0] store_output;
   logic [31:0] store_read;
 
   always @(posedge clk) begin
-    if (ts_en && ts_we) begin
+    if (ts_sel && ts_en && ts_we) begin
       store[ts_addr] <= ts_wdata;
     end
-    if (ts_en && !ts_we) begin
+    if (ts_sel && ts_en && !ts_we) begin
       store_output <= store[ts_addr];
     end
     store_read <= store_output;
@@ -152,6 +156,8 @@ module tb_equalizer #(
   int     store_checked = 0;
   int     hold_bad = 0;
   int     tap_timeouts = 0;
+  int     select_bad = 0;
+  int     reset_access = 0;
   int     error_delay;
   bit     check_hold;
 
@@ -184,6 +190,21 @@ module tb_equalizer #(
       end
       symbols_seen++;
       error_cycles.push_back(cycle + error_delay);
+    end
+  end
+
+  // ts_sel copies ts_en. ts_addr and ts_wdata have no reset, so the rule
+  // after reset is that the tap store is not accessed in the reset or in the
+  // first cycle after it.
+  logic rst_n_last = 1'b0;
+
+  always @(posedge clk) begin
+    rst_n_last <= rst_n;
+    if (rst_n && rst_n_last && ts_sel != ts_en) begin
+      select_bad++;
+    end
+    if ((!rst_n || !rst_n_last) && (ts_en || ts_sel)) begin
+      reset_access++;
     end
   end
 
@@ -332,10 +353,11 @@ module tb_equalizer #(
     wait_cycles(LATENCY + error_delay + 40);
 
     pass = symbols_bad == 0 && latency_bad == 0 && store_bad == 0 && hold_bad == 0 && tap_timeouts == 0
+           && select_bad == 0 && reset_access == 0
            && symbols_seen == int'(meta[1]) && store_checked == int'(meta[3]);
-    $display("RESULT %s symbols=%0d/%0d bad=%0d latency_bad=%0d store=%0d bad=%0d hold_bad=%0d timeouts=%0d",
+    $display("RESULT %s symbols=%0d/%0d bad=%0d latency_bad=%0d store=%0d bad=%0d hold_bad=%0d timeouts=%0d select_bad=%0d reset_access=%0d",
              pass ? "PASS" : "FAIL", symbols_seen, meta[1], symbols_bad, latency_bad,
-             store_checked, store_bad, hold_bad, tap_timeouts);
+             store_checked, store_bad, hold_bad, tap_timeouts, select_bad, reset_access);
     $finish;
   endtask
 

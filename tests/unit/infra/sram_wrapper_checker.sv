@@ -25,6 +25,7 @@ module sram_wrapper_checker #(
   localparam int FINISH        = READBACK + WORDS + 8;
 
   logic          fn_en;
+  logic          fn_sel;
   logic          fn_we;
   logic [AW-1:0] fn_addr;
   logic [DW-1:0] fn_wdata;
@@ -48,22 +49,37 @@ module sram_wrapper_checker #(
   logic          bist_fail;
   logic          gated_clk;
   logic          macro_men;
+  logic          macro_wen;
+  logic          macro_ren;
+  logic          macro_bist_men;
   logic          scan_en;
 
   assign scan_en = 1'b0;
 
+  // fn_sel is a register in the functional unit that copies fn_en
+  assign fn_sel = fn_en;
+
   if (AW == 9) begin : g_dut
     kb_sram_512x32 u_dut (.*);
-    assign gated_clk = u_dut.gated_clk;
-    assign macro_men = u_dut.u_macro.A_MEN;
+    assign gated_clk      = u_dut.gated_clk;
+    assign macro_men      = u_dut.u_macro.A_MEN;
+    assign macro_wen      = u_dut.u_macro.A_WEN;
+    assign macro_ren      = u_dut.u_macro.A_REN;
+    assign macro_bist_men = u_dut.u_macro.A_BIST_MEN;
   end else if (DW == 32) begin : g_dut
     kb_sram_256x32 u_dut (.*);
-    assign gated_clk = u_dut.gated_clk;
-    assign macro_men = u_dut.u_macro.A_MEN;
+    assign gated_clk      = u_dut.gated_clk;
+    assign macro_men      = u_dut.u_macro.A_MEN;
+    assign macro_wen      = u_dut.u_macro.A_WEN;
+    assign macro_ren      = u_dut.u_macro.A_REN;
+    assign macro_bist_men = u_dut.u_macro.A_BIST_MEN;
   end else begin : g_dut
     kb_sram_256x16 u_dut (.*);
-    assign gated_clk = u_dut.gated_clk;
-    assign macro_men = u_dut.u_macro.A_MEN;
+    assign gated_clk      = u_dut.gated_clk;
+    assign macro_men      = u_dut.u_macro.A_MEN;
+    assign macro_wen      = u_dut.u_macro.A_WEN;
+    assign macro_ren      = u_dut.u_macro.A_REN;
+    assign macro_bist_men = u_dut.u_macro.A_BIST_MEN;
   end
 
   // Reference state
@@ -144,6 +160,7 @@ module sram_wrapper_checker #(
 
   always @(posedge clk) begin
     bit fn_access;
+    bit fn_route;
     bit host_issue;
     bit new_host;
     bit read_now;
@@ -151,8 +168,9 @@ module sram_wrapper_checker #(
     if (rst_n) begin
       // Observe the cycle that ends at this edge
       fn_access  = fn_en && !bist_enable;
+      fn_route   = fn_sel && !bist_enable;
       // the wrapper registers the host inputs before it uses them
-      host_issue = host_req_held && !host_busy && !fn_access;
+      host_issue = host_req_held && !host_busy && !fn_route;
 
       if (fn_access && fn_we) begin
         model[fn_addr] = fn_wdata;
@@ -183,7 +201,7 @@ module sram_wrapper_checker #(
       host_addr_held  = host_addr;
       host_wdata_held = host_wdata;
 
-      check(macro_men == (fn_access || (host_issue && !bist_enable)), "macro enable differs from the expected access");
+      check(macro_men == (fn_sel ? fn_access : host_issue && !bist_enable), "macro enable differs from the expected access");
 
       check(host_done == (cycle == host_due), "host_done not two cycles after the host access was issued");
       if (host_done && host_expect_valid) begin
@@ -293,6 +311,20 @@ module sram_wrapper_checker #(
         finished <= 1'b1;
       end
     end
+  end
+
+  // No access in reset
+  // The address, data and select registers of the port have no reset, so
+  // the rule is that every macro enable is low through the reset and in the
+  // first cycle after it, and the host port reports nothing.
+  logic rst_n_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !rst_n_last) begin
+      check(!macro_men && !macro_wen && !macro_ren && !macro_bist_men, "macro enabled in reset or in the first cycle after it");
+      check(!host_done && !bist_error && !bist_fail, "host or BIST result in reset or in the first cycle after it");
+    end
+    rst_n_last <= rst_n;
   end
 
   // Gate closes when idle

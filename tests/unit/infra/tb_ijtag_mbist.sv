@@ -147,7 +147,7 @@ module tb_ijtag_mbist;
 
   kb_sram_512x32 u_event_log (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
-    .fn_en (1'b0), .fn_we (1'b0), .fn_addr (9'd0), .fn_wdata (32'd0), .fn_rdata (),
+    .fn_en (1'b0), .fn_sel (1'b0), .fn_we (1'b0), .fn_addr (9'd0), .fn_wdata (32'd0), .fn_rdata (),
     .host_req (1'b0), .host_we (1'b0), .host_addr (9'd0), .host_wdata (32'd0),
     .host_done (log_host_done), .host_rdata (),
     .bist_enable (bist_enable), .bist_sel (log_bist_sel), .bist_we (log_bist_we), .bist_re (log_bist_re),

@@ -8,7 +8,8 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${BUILD_DIR:-$root/build}/unit/timing
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+rtl_dir=${RTL_DIR:-$root/build/src/rtl}
+cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$work"
 
 passed=0
@@ -26,22 +27,37 @@ count() {
   fi
 }
 
+# RTL under test
+# The shipped RTL is the patched copy, so rtl/ is never taken in its place.
+if [ ! -d "$rtl_dir" ]; then
+  echo "run.sh: RTL folder $rtl_dir not found, build the patched RTL or set RTL_DIR"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+for name in kb_sample_in.sv kb_timing_recovery.sv kb_clock_gate.sv; do
+  if [ ! -f "$rtl_dir/$name" ]; then
+    echo "run.sh: $rtl_dir/$name not found, build the patched RTL or set RTL_DIR"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
 # vectors, lock and coverage of stuffed and skipped windows
 rm -rf "$work/vectors"
 python3 "$here/gen_vectors.py" --output "$work/vectors" > "$work/vectors.log" 2>&1
 grep -E '^gen_vectors:' "$work/vectors.log"
 count "$work/vectors.log" "gen_vectors.py"
 
-# testbench, rebuilt when a source is newer than the binary
-sources=("$root/rtl/kb_sample_in.sv" "$root/rtl/kb_timing_recovery.sv" "$root/rtl/kb_clock_gate.sv"
+# testbench, rebuilt when the paths or contents of its sources change, so
+# that a binary built from another RTL_DIR is never reused
+sources=("$rtl_dir/kb_sample_in.sv" "$rtl_dir/kb_timing_recovery.sv" "$rtl_dir/kb_clock_gate.sv"
          "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$here/tb_timing.sv")
 binary=$work/obj/tb_timing
+checksums=$(sha256sum "${sources[@]}" 2>&1)
 stale=0
-for source in "${sources[@]}"; do
-  if [ ! -e "$binary" ] || [ "$source" -nt "$binary" ]; then
-    stale=1
-  fi
-done
+if [ ! -x "$binary" ] || [ "$(cat "$work/obj/sources.sha256" 2>/dev/null)" != "$checksums" ]; then
+  stale=1
+fi
 if [ "$stale" -eq 1 ]; then
   rm -rf "$work/obj"
   if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
@@ -50,6 +66,7 @@ if [ "$stale" -eq 1 ]; then
     echo "$passed passed, $((failed + 1)) failed"
     exit 1
   fi
+  echo "$checksums" > "$work/obj/sources.sha256"
 fi
 
 # one simulation a case
