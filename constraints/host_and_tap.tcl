@@ -23,7 +23,10 @@ set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 # hresetn is released synchronously to hclk by the system, within the AHB
 # budget, and the hclk logic uses it without a synchronizer. It has no port
 # budget of its own, so its wire and the recovery check are bounded by the
-# rest of the hclk period, and removal is not checked.
+# rest of the hclk period. Removal is not checked. The master drives no
+# transfer in the cycle that ends at the release edge (HTRANS is IDLE during
+# reset), so the AHB slave's next state there equals its reset state, and a
+# register released one edge early takes the same value.
 set_max_delay [expr {[get_property [get_clocks hclk] period] - 9.0}] -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 

@@ -65,7 +65,8 @@ set_output_delay {*}$clk_outside -max 9.0 $ahb_outputs
 set_output_delay {*}$clk_outside -min 0.0 $ahb_outputs
 
 # hresetn is released within the AHB budget, as in the functional modes, and
-# bounded by the rest of the clk period with removal unchecked.
+# bounded by the rest of the clk period. Removal is not checked, because the
+# tester holds hresetn steady while it shifts and captures.
 set_max_delay [expr {[get_property [get_clocks clk] period] - 9.0}] -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 

@@ -128,7 +128,9 @@ testbench are named by their plusargs (``test=reset`` and so on).
        synchronizer still holds it in reset.
      - high
      - hresetn is released synchronously to hclk, as AHB-Lite specifies, and
-       resets the slave directly; its recovery and removal are timed.
+       resets the slave directly. Its recovery is timed. Its removal is not
+       checked: the master drives no transfer in the cycle that ends at the
+       release edge, so the slave's next state there equals its reset state.
      - ``test=reset``; ``tests/unit/control/run.sh``
    * - R2-4
      - A tap restore into a disarmed or frozen channel never runs, because the

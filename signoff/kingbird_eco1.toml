@@ -129,7 +129,7 @@ scheme = "other"
 from   = ["hresetn"]
 to     = ["u_ahb.state", "u_ahb.bridge_req"]
 modes  = ["func", "bist"]
-reason = "hresetn is asserted asynchronously and released synchronously to hclk by the system, as AHB-Lite requires, so it resets the AHB slave directly; its recovery and removal are bounded in the constraints"
+reason = "hresetn is asserted asynchronously and released synchronously to hclk by the system, as AHB-Lite requires, so it resets the AHB slave directly; its recovery is bounded in the constraints, and its removal is not checked, because the master drives no transfer (HTRANS IDLE) in the hclk cycle that ends at the release edge, so the slave's next state there equals its reset state and a register released one edge early takes the same value"
 
 [[crossing]]
 scheme = "synchroniser"
