@@ -729,7 +729,9 @@ rst_n clears the whole clk domain. trig_valid is low from the start of the
 reset, the sample inputs are ignored, and every register, counter and unit
 state returns to its reset value, with the initial equalizer taps. EVENT_COUNT
 and LOG_POINTER return to 0. The memories, the test data registers and the
-SIBs keep their contents. Every clock gate is open during the reset, so that
+SIBs keep their contents. A memory write in flight when rst_n falls (history
+words of samples and symbols in the pipeline, log words of events that have
+left) is either made, at its own word with its own data, or not made. Every clock gate is open during the reset, so that
 each flip-flop sees its reset in simulation as in silicon, and closes at the
 first clk edge after it unless its unit has work. BIST stays disabled whatever
 the sample inputs and the test data registers show. STATUS[0] stays 0 until

@@ -547,9 +547,9 @@ interpolant that finds the previous slot unfinished drops the rest of that
 slot, so its taps may have only their real parts updated.
 
 A tap command is taken in the first cycle t in which the request is high, no
-operation is busy, the request has not been taken before, and no resolved slot
-still has tap writes to make (at most four cycles). A new command needs the
-request to fall first. The operations run as follows, with N = EQ_TAPS.
+operation is busy, the request has not been taken before, and no kept slot
+still has tap writes to make (at most four cycles, and none while adaptation
+is off). A new command needs the request to fall first. The operations run as follows, with N = EQ_TAPS.
 
 =========  ==================================================  ===================
 Operation  Tap store accesses                                  Busy
@@ -567,10 +567,17 @@ model does not follow.
 sequencer and the error queue run on the filter clock, so a slot skipped while
 adaptation is off still drops its error, and the taps resume from the right
 error when adaptation returns. With adaptation off no update product is issued
-and neither multiplier input changes between filter products. A slot in
-progress when adaptation is turned off stops where it is, and one in progress
-when it is turned on is skipped, so the model follows a change of CONTROL[1]
-only when it is made while the channel has no input.
+and neither multiplier input changes between filter products.
+
+A slot is in progress once it has issued a product or its mid interpolant has
+kept it. A slot in progress when adaptation is turned off stops where it is.
+A kept slot then ends at once and drops its error, as a skipped slot does, so
+neither the next on-time interpolant nor a tap command waits for it. A slot
+in progress when adaptation is turned on is skipped. A slot not yet in
+progress follows CONTROL[1] from the next filter cycle, so the first slot of
+a stream runs in full when adaptation was turned on while the channel had no
+input. The model follows a change of CONTROL[1] only when it is made while
+the channel has no input.
 
 5.3 Carrier loop
 ----------------
@@ -839,6 +846,20 @@ is a whole word. ``A_BIST_EN`` comes from ``u_regs/bist_enable``.
 A functional access has priority over a host access. A host access is issued
 in a cycle without a functional access and returns its data with a valid
 strobe two cycles later. No SRAM is enabled in idle.
+
+rst_n is asynchronous and can fall just before an edge at which a macro
+writes. The registers that drive a macro's address and data pins have no
+reset, and the choice between the functional and the host port is made by a
+copy of the functional enable that has no reset either (``fn_sel`` beside
+``fn_en``). A reset can therefore only lower the enables of the access under
+way, so a write in flight is made at its own word with its own data or not
+made, and no other word changes. The host port's busy flag has no reset for
+the same reason, since a busy flag that fell first would issue a finished
+host access again. These registers settle in the first clk edges of the
+reset, because every clock gate is open then. ``make memory-pins`` checks the
+synthesized and final netlists for the rule: every address and data pin of
+every macro, BIST pins included, traces back only to registers without reset
+and to constants.
 
 At slow_1p08V_125C the 512x32 macro's clock-to-output is about 6.5 ns, so the
 read data keeps about 0.6 ns for its wire after 5% OCV, 240 ps of uncertainty
