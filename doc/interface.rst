@@ -108,20 +108,22 @@ writes CONTROL with arm set.
 A write of CONTROL that changes arm from 0 to 1 is an arm rise. Its effect on
 the channel's state is listed below.
 
-==============================================  ==============================
-State                                           At the arm rise
-==============================================  ==============================
-sample numbers and SAMPLE_COUNT                 cleared
-symbol indices and SYMBOL_COUNT                 cleared
-STATUS[1] overrun and the spacing history       cleared
-interpolator window, timing NCO, loop filter    kept
-equalizer taps and delay line                   kept
-carrier phase, integrator and phase queue       kept
-running EVM average and burst run counter       kept
-history banks, event log and EVENT_COUNT        kept
-a history freeze that is filling                held (section 8.1)
-STATUS[4] fired (release 1.1)                   cleared
-==============================================  ==============================
+====================================================  ============================================
+State                                                 At the arm rise
+====================================================  ============================================
+sample numbers and SAMPLE_COUNT                       cleared
+symbol indices and SYMBOL_COUNT                       cleared
+STATUS[1] overrun and the spacing history             cleared
+an overrun already carried into the timing recovery   kept, so the first symbol after the arm rise
+                                                      may carry OVERRUN
+interpolator window, timing NCO, loop filter          kept
+equalizer taps and delay line                         kept
+carrier phase, integrator and phase queue             kept
+running EVM average and burst run counter             kept
+history banks, event log and EVENT_COUNT              kept
+a history freeze that is filling                      held (section 8.1)
+STATUS[4] fired (release 1.1)                         cleared
+====================================================  ============================================
 
 While the channel is armed, each valid sample at the port is taken, checked
 for its spacing (section 2.2) and processed. The first symbol measured after
@@ -179,11 +181,12 @@ formats. With history disabled no bank is written.
 
 With CONTROL[5] set, the first event of a channel freezes its history. The
 event's symbol index n sets the last recorded symbol F = (n + max(HISTORY[8:0],
-4)) mod 2^32. The symbol banks then take symbols up to F and no later one. The
-raw banks take samples up to the sample after the newest sample of symbol F's
-window, and no later one. STATUS[0] reads 1 once the measurement word of
-symbol F is written, and from then on no bank is written. Later events leave
-the freeze as it is. A rearm (HISTORY[16]) clears the freeze, and recording
+4)) mod 2^32. The symbol banks then take symbols up to F and no later one.
+With S the newest sample of symbol F's window, the raw banks take samples up
+to S+1 and no later one. STATUS[0] reads 1 once the measurement word of
+symbol F is written, and from then on no bank is written, except that a
+sample S+1 that arrives after this is still written to its raw bank. Later
+events leave the freeze as it is. A rearm (HISTORY[16]) clears the freeze, and recording
 goes on from the next sample and symbol. An event that comes while CONTROL[5]
 is clear does not freeze the history. With CONTROL[4] clear no bank is
 written, while the freeze itself still follows the events.
@@ -584,8 +587,9 @@ ERROR for size, alignment or clk-domain reset                   none     1      
 ==============================================================  =======  ======  ============
 
 For a tap store access during a save or restore, W = 5 + floor((64 + 8
-EQ_TAPS) / 20). A transfer that follows another one directly also waits for
-the previous acknowledge to fall. This adds at most 3 wait states, and a
+EQ_TAPS) / 20). A transfer that follows another one directly, unless it is
+answered ERROR for its size, its alignment or a clk-domain reset, also waits
+for the previous acknowledge to fall. This adds at most 3 wait states, and a
 register read right after another read has at most 10 (6 to 8 measured).
 
 8. Ordering and conflicts
@@ -827,7 +831,8 @@ Bits     Field         Update                  Capture
 
 The memory numbers of a channel segment are 0 raw0, 1 raw1, 2 sym_interp, 3
 sym_equalized, 4 sym_measure, 5 tap_store and 6 limit_table. In segment 2,
-select bit 0 selects the event log and bits 1 to 6 are ignored. The
+select bit 0 selects the event log, and bits 1 to 6 select no memory and
+capture as updated. The
 bist_mode bits of the three segments are ORed into the block's BIST enable,
 which is global.
 
@@ -849,8 +854,8 @@ follows, with the vectors in shift order.
 3. Scan the same with TDR 0x0000_01FF (start 1) and update. The test begins
    when the clk domain sees start high, bist_mode set and start seen low
    before, within four clk cycles of the update.
-4. Wait for the test's cycle count (section 10.5) plus 8 clk cycles and 4 tck
-   periods.
+4. Wait for the test's cycle count (section 10.5) plus 8 clk cycles, then run
+   tck for at least 4 periods before the capture.
 5. Capture, then shift 35 bits while shifting in the vector of step 2 (start
    0), and update. The bits shifted out read SIB2, SIB1 and SIB0 as 0, 0 and
    1, then TDR bits 31 down to 0. A pass reads 0x0001_01FF (done 1, fail 0).

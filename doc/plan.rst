@@ -344,8 +344,8 @@ overrun status is set, and the next accepted sample carries ``smp_overrun`` =
 does not delay the next one.
 
 ``smp_index`` numbers the accepted samples from 0 after each arm rise and wraps
-at 2^24. The arm rise clears the index, the spacing history, the pending
-overrun flag and the overrun status. It does not restart the interpolator
+at 2^24. The arm rise clears the index, the spacing history, the input
+stage's pending overrun flag and the overrun status. It does not restart the interpolator
 window, the NCO or the loop filter. A sample at the pins in cycle c is on
 ``smp_valid`` in cycle c+2.
 
