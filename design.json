@@ -83,7 +83,7 @@
       "+test=ahb_wait",
       "+test=spacing",
       "+test=mbist",
-      "+test=drain"
+      "+test=drain +then=adaptation"
     ]
   },
   "spec": "doc/plan.rst",

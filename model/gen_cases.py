@@ -26,7 +26,10 @@ SAMPLE_COUNT), which are read by AHB like the memory words after them. Words
 whose value the model cannot fix are left out: event log entries whose order
 between the channels depends on a cycle, the raw sample after a freeze point,
 and words that a disarm by the testbench may still change. meta.hex line 7
-holds the drain case's disarm line (0 elsewhere).
+holds the drain case's disarm line (0 elsewhere). A case with a pause has
+two more meta lines: line 8 is the sample line after which the testbench
+waits until the channel is idle, and line 9 the number of writes at the end
+of config.hex that it makes then, before the next line is offered.
 """
 
 import argparse
@@ -123,6 +126,8 @@ class Case:
     memory:    object = None
     meta:      dict = field(default_factory=dict)
     notes:     list = field(default_factory=list)
+    pause:     int  = None
+    resume:    list = field(default_factory=list)
 
     def config(self):
         """Register writes in order: channel setup, then both CONTROL words.
@@ -169,8 +174,16 @@ def simulate(case_plan, taps, stops=None):
     streams = case_plan.streams()
     if stops is None:
         stops = [plan.stop for plan in case_plan.channels]
-    events = model.run(streams, stops)
-    return Result(case_plan, model, config, streams, events)
+    if case_plan.pause is None:
+        events = model.run(streams, stops)
+        return Result(case_plan, model, config, streams, events)
+
+    # writes made while the channel is idle apply to the rest of the stream
+    events = model.run(streams, [case_plan.pause, case_plan.pause])
+    for address, data in case_plan.resume:
+        model.write(address, data)
+    events += model.run(streams, stops, start=case_plan.pause + 1)
+    return Result(case_plan, model, config + case_plan.resume, streams, events)
 
 
 # ----------------------------------------------------------------------------
@@ -652,6 +665,35 @@ def drain(taps):
 
 
 @case
+def adapt_on(taps):
+    """16-QAM on channel 0 with adaptation off and EQ_STEP 10, then
+    adaptation turned on while the channel is idle after 200 samples and 200
+    more samples; the symbols after the pause are read back."""
+    samples = 400
+    pause   = samples // 2 - 1
+    link    = Link(QAM16, samples // 2, 1401, timing_phase=0.3, carrier_offset=1e-5, snr_db=30.0,
+                   echoes=[(1.0, 0.04 + 0.02j), (-1.0, 0.02j)])
+    gaps    = constant_spacing(samples)
+    gaps[pause + 1] = 255
+    first    = ChannelPlan(link, gaps=gaps, adapt=False, registers=gains(mu_shift=10))
+    channels = [first, ChannelPlan(arm=False, adapt=False, history=False)]
+    plan     = Case("adapt_on", adapt_on.__doc__, channels)
+    plan.pause  = pause
+    plan.resume = [(kb.channel_register(0, kb.CH_CONTROL), first.control() | 2)]
+    plan.meta   = {8: pause, 9: len(plan.resume)}
+
+    def memory(result):
+        channel = result.model.channels[0]
+        symbols = [s.index for s in channel.symbols if s.sample > pause]
+        words   = register_words(result, channels=(0,))
+        words  += history_words(result, 0, symbols, last_samples(result, 0, 16))
+        return words + event_log_words(result)
+
+    plan.memory = memory
+    return plan
+
+
+@case
 def reset(taps):
     """Short 16-QAM streams on both channels for runs with resets."""
     channels = [ChannelPlan(Link(QAM16, 500, 901, timing_phase=0.15, snr_db=30.0,
@@ -770,7 +812,7 @@ def case_files(result, taps):
     plan    = result.case
     memory  = plan.memory(result) if plan.memory else []
     memory  = list(dict.fromkeys(memory))
-    meta    = [0] * META_LINES
+    meta    = [0] * max([META_LINES] + [line + 1 for line in plan.meta])
     meta[0] = len(result.config)
     meta[1] = len(result.streams[0])
     meta[2] = len(result.streams[1])

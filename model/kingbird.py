@@ -419,9 +419,10 @@ class Kingbird:
             return self.event_log.words.get(word)
         return self.channels[channel].memory(name).get(word)
 
-    def run(self, streams, stops=(None, None)):
-        """Feeds the two streams; a channel ignores its lines after stops[N]
-        (a disarm). Returns the events in the order of trig_event.
+    def run(self, streams, stops=(None, None), start=0):
+        """Feeds the two streams from line start on; a channel ignores its
+        lines after stops[N] (a disarm). Returns the events in the order of
+        trig_event.
 
         The trigger unit is given the valid cycle of each event's sample, one
         cycle later for the second interpolant of a window: the data path
@@ -431,7 +432,7 @@ class Kingbird:
         for number, stream in enumerate(streams):
             channel = self.channels[number]
             cycles  = stream.cycles()
-            for line in range(len(stream)):
+            for line in range(start, len(stream)):
                 if stops[number] is not None and line > stops[number]:
                     break
                 for event in channel.sample(line, int(cycles[line]), stream.i[line], stream.q[line]):
