@@ -117,6 +117,22 @@ four-state:
 	done; \
 	exit $$status
 
+# Every SRAM address, data and bit-mask pin, BIST pins included, driven only
+# by constants and registers without reset, on the synthesized and final
+# netlists where they exist
+MEMORY_PINS_OUT   ?= build/memory_pins$(CHECK_SUFFIX)
+MEMORY_PINS_BUSES := A_ADDR A_DIN A_BM A_BIST_ADDR A_BIST_DIN A_BIST_BM
+
+memory-pins:
+	@designs="$(wildcard $(RESULTS)/1_synth.v $(RESULTS)/final.def)"; \
+	if [ -z "$$designs" ]; then echo "memory pins: FAIL, neither $(RESULTS)/1_synth.v nor $(RESULTS)/final.def"; exit 1; fi; \
+	status=0; \
+	for design in $$designs; do \
+	    python3 scripts/check_memory_pins.py --out $(MEMORY_PINS_OUT) --openroad "$(OPENROAD)" \
+	        $(addprefix --bus ,$(MEMORY_PINS_BUSES)) $$design || status=1; \
+	done; \
+	exit $$status
+
 scan-shift:
 	SIMULATE="$(SIMULATE)" OPENROAD="$(OPENROAD)" SCAN_SHIFT_OUT=build/scan_shift$(CHECK_SUFFIX) \
 	    bash tests/scan_shift/run.sh

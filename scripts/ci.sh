@@ -89,6 +89,7 @@ source_lane() {
     step unit_control   bash tests/unit/control/run.sh
     step unit_infra     bash tests/unit/infra/run.sh
     step mbist_fault    bash tests/mbist_fault/run.sh
+    step memory_pins_test bash tests/memory_pins/run.sh
     step gds_merge      python3 -m pytest -q tests/gds_merge
 
     # sign-off of the sources, on the lane's cores
