@@ -328,7 +328,63 @@ of section 9 of the run records.
      - The ECO stage routes only the ECO nets, in about a minute.
      - CI's recorded time (runs section 9.6)
 
-5. Checked and found sound
+5. Findings after release 1.1
+=============================
+
+The faults below were found in release 1.1 after its sign-off. Release 1.2
+fixes each at its cause in a new layout of the patched sources. Runs are
+those of section 10 of the run records.
+
+.. list-table:: Findings after release 1.1
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - Adaptation is turned on while the channel is idle after a stream with
+       adaptation off. The update enable was last computed while the filter
+       clock ran with adaptation off, so the first slot of the next stream is
+       skipped and every later symbol differs from the model.
+     - high
+     - While no slot is in progress (no product issued, not kept), the
+       update enable follows CONTROL[1] one filter cycle late.
+     - ``test=adaptation`` (``adapt_on``, compared with the model case
+       adapt_on)
+   * - P-2
+     - Adaptation is turned off just after a mid interpolant has kept its
+       slot. The slot can issue no more products, so the next on-time
+       interpolant aborts it (an assertion stops the simulation), and at the
+       end of a stream a tap command waits for it for ever.
+     - high
+     - A kept slot ends at once when adaptation is off, and drops its error
+       as a skipped slot does.
+     - ``test=adaptation`` (``adapt_off_end``, ``adapt_off_stream``)
+   * - P-3
+     - rst_n falls a few hundred picoseconds before an edge at which a macro
+       writes. The cleared address and data registers reach the macro inside
+       its setup and hold window, and another word is written.
+     - high
+     - Every register that drives a macro's address or data pins, and the
+       copy of the functional enable that selects the port, has no reset; so
+       has the host port's busy flag. A reset can only lower the enables of
+       the access under way.
+     - ``make memory-pins`` on the synthesized and final netlists; no
+       simulation shows the fault
+   * - P-4
+     - The crossing entry of hresetn and R2-3 said that its removal is
+       timed, while the constraints drop the removal check.
+     - low
+     - The removal check stays off, with its reason stated: the master drives
+       no transfer in the cycle that ends at the release edge, so the AHB
+       slave's next state there equals its reset state. The removal of
+       hresetn is not checked.
+     - the crossing entry, the SDC comments and R2-3
+
+6. Checked and found sound
 ==========================
 
 The reviewers recomputed these and found no fault: the 24-cycle and 11-cycle
