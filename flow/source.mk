@@ -33,25 +33,32 @@ $(SOURCE)/inputs.sha256: source-inputs
 
 source-inputs: ;
 
-# The last copy goes first, so that a failed patch leaves none to be used.
-# The new copy is patched in next/ and moved in place only when every hunk
-# applied exactly, with no fuzz. Checks side by side may all find the copy
-# out of date, so the first takes a lock and the others find it renewed.
+# The copy is patched in next/, and every hunk must apply exactly, with no
+# fuzz; a failed patch removes the copy, so that none is used. The patched
+# files then replace those of the copy whose content differs, and the others
+# keep their dates, so that a change of the testbench patch alone does not
+# make synthesis and layout run again. Checks side by side may all find the
+# copy out of date, so the first takes a lock and the others find it renewed.
 $(SOURCE)/patched.stamp: $(SOURCE)/inputs.sha256
 	@exec 9> $(SOURCE)/copy.lock; \
 	flock 9; \
 	if [ $@ -nt $< ]; then exit 0; fi; \
 	echo "source: rtl/ and tb/ into $(SOURCE)"; \
-	rm -rf $(SOURCE)/rtl $(SOURCE)/tb $(SOURCE)/next $@; \
+	rm -rf $(SOURCE)/next $@; \
 	mkdir -p $(SOURCE)/next; \
 	cp -r rtl tb $(SOURCE)/next/; \
 	for patch in $(PATCHES); do \
 	    echo "source: patch -p1 < $$patch"; \
 	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(SOURCE)/next < $$patch \
-	        || { echo "source: FAIL, $$patch does not apply cleanly"; exit 1; }; \
+	        || { echo "source: FAIL, $$patch does not apply cleanly"; rm -rf $(SOURCE)/rtl $(SOURCE)/tb $(SOURCE)/next; exit 1; }; \
 	done; \
-	mv $(SOURCE)/next/rtl $(SOURCE)/next/tb $(SOURCE)/; \
-	rmdir $(SOURCE)/next; \
+	for folder in rtl tb; do \
+	    mkdir -p $(SOURCE)/$$folder; \
+	    rsync -r --checksum --delete --itemize-changes $(SOURCE)/next/$$folder/ $(SOURCE)/$$folder/ > $(SOURCE)/copy.log \
+	        || { echo "source: FAIL, $(SOURCE)/$$folder not renewed"; rm -rf $(SOURCE)/rtl $(SOURCE)/tb; exit 1; }; \
+	    sed -n 's/^>f[^ ]* /source: renewed /p' $(SOURCE)/copy.log; \
+	done; \
+	rm -rf $(SOURCE)/next; \
 	touch $@
 
 $(SOURCE_FILES): $(SOURCE)/patched.stamp ;
