@@ -78,11 +78,11 @@
       "+test=trigger",
       "+test=reset",
       "+test=tck_stopped +then=single",
-      "+test=ahb_access",
+      "+test=ahb_access +then=limit_meet",
       "+test=ppm",
-      "+test=ahb_wait",
+      "+test=ahb_wait +then=history_post",
       "+test=spacing",
-      "+test=mbist",
+      "+test=mbist +then=bist_setup",
       "+test=drain +then=adaptation"
     ]
   },

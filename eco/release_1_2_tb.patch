@@ -14,10 +14,19 @@
    localparam logic [15:0] REG_ID          = 16'h0000;
    localparam logic [15:0] REG_STATUS      = 16'h0004;
    localparam logic [15:0] REG_EVENT_COUNT = 16'h0008;
-@@ -106,6 +106,18 @@
+@@ -106,6 +106,27 @@
    localparam int         MERGE_EVENTS   = 64;
    localparam real        RUN_ALIGN_NS   = 200.0;
  
++  // limit table, long freeze and MBIST setup runs
++  localparam int         LIMIT_SAMPLES     = 16384;
++  localparam int         LIMIT_ROUNDS      = 2;
++  localparam int         LONG_POST         = 133;
++  localparam int         POST_SAMPLES      = 360;
++  localparam int         POST_WORDS        = 256;
++  localparam int         SETUP_WORDS       = 96;
++  localparam int         SETUP_STOP_CYCLES = 52;
++
 +  // adaptation runs
 +  localparam int         ADAPT_STEP     = 10;
 +  localparam int         ADAPT_PAUSE    = 40;
@@ -33,7 +42,7 @@
    localparam int MATCH_NONE = 0;
    localparam int MATCH_LIST = 1;
    localparam int MATCH_FREE = 2;
-@@ -250,6 +262,8 @@
+@@ -250,6 +271,8 @@
    int    case_flags;
    int    steady_index;
    int    stop_line;
@@ -42,7 +51,7 @@
  
    // ==========================================================================
    // Sample streams and the trigger output
-@@ -587,6 +601,12 @@
+@@ -587,6 +610,12 @@
        case_flags      = int'(case_meta[5]);
        steady_index    = int'(case_meta[6]);
        stop_line       = (case_meta[7] === 32'hFFFF_FFFF) ? 0 : int'(case_meta[7]);
@@ -55,7 +64,7 @@
        if (config_count > MAX_CONFIG || sample_total[0] > MAX_SAMPLES || sample_total[1] > MAX_SAMPLES
            || event_total > MAX_EVENTS || memory_total > MAX_MEMORY) begin
          fail($sformatf("case %s is larger than the bench holds", name));
-@@ -1301,14 +1321,19 @@
+@@ -1301,14 +1330,19 @@
        end
      endtask
  
@@ -78,7 +87,7 @@
            address = case_config[k][47:32];
            data    = case_config[k][31:0];
            batch_add(1'b1, address, data);
-@@ -1396,6 +1421,33 @@
+@@ -1396,6 +1430,33 @@
        wait (!stream_on[0] && !stream_on[1]);
      endtask
  
@@ -112,7 +121,7 @@
      static task drain();
        repeat (DRAIN_CYCLES + LATENCY_LIMIT + 8) @(posedge clk);
        while (cycle - last_event_cycle < 40) begin
-@@ -1585,7 +1637,11 @@
+@@ -1585,7 +1646,11 @@
  
      static task play_stream_and_check();
        watchdog_set({"stream of case ", case_name}, stream_ns() * 1.5 + 200000.0);
@@ -125,7 +134,7 @@
        if (stop_line > 0) begin
          disarm_after_stop();
        end
-@@ -1595,6 +1651,22 @@
+@@ -1595,6 +1660,22 @@
        check_case_end();
      endtask
  
@@ -148,7 +157,7 @@
      static task play_case(input string name);
        load_case(name);
        if (!case_loaded) begin
-@@ -4077,6 +4149,379 @@
+@@ -4077,6 +4158,379 @@
      endtask
  
      // ==========================================================================
@@ -528,7 +537,214 @@
      // test=single
      // ==========================================================================
  
-@@ -4426,27 +4871,31 @@
+@@ -4118,6 +4572,206 @@
+     endtask
+ 
+     // ==========================================================================
++    // Host accesses that meet functional reads
++    // ==========================================================================
++
++    static function logic [31:0] limit_pattern(input int channel, input int word, input int round);
++      return {16'h0, 4'(word + 5 * round + 3 * channel), 12'(word * 37 + round * 1111 + channel * 599)};
++    endfunction
++
++    // IDLE transfers of 0 to 3 hclk cycles ahead of each word move the host
++    // accesses over every phase of the symbol period. Without them a run of
++    // transfers of equal length can keep one phase to the measurement reads.
++    static task batch_run_spaced();
++      int           issued;
++      int           collected;
++      ahb_result_t  result;
++      ahb_request_t idle;
++      idle       = word_request(1'b0, 16'h0000, 32'h0);
++      idle.trans = TRANS_IDLE;
++      issued     = 0;
++      collected  = 0;
++      while (collected < batch_count) begin
++        while (issued < batch_count && issued - collected < 32) begin
++          for (int gap = 0; gap < issued % 4; gap++) begin
++            void'(ahb_issue(idle));
++          end
++          batch_id[issued] = ahb_issue(word_request(batch_write[issued], batch_address[issued], batch_data[issued]));
++          issued++;
++        end
++        ahb_collect(batch_id[collected], result);
++        if (!batch_write[collected]) begin
++          batch_data[collected] = result.rdata;
++        end
++        batch_error[collected] = result.error || result.aborted;
++        collected++;
++      end
++    endtask
++
++    // Both channels measure QPSK at one sample every four cycles, and each
++    // symbol reads its limit table entry. A host access that meets such a
++    // read waits for it, and every word then reads back as written.
++    static task test_limit_meet();
++      int     reported;
++      int     wrong;
++      int     channel;
++      int     word;
++      longint symbols [2];
++      watchdog_set("limit tables under measurement", 2000000.0);
++      single_stream(LIMIT_SAMPLES);
++      case_name = "limit_meet";
++      control_value[0] = 32'h1;
++      control_value[1] = 32'h1;
++      write_check(channel_register(0, CH_CONTROL), 32'h1, "ch0 CONTROL");
++      write_check(channel_register(1, CH_CONTROL), 32'h1, "ch1 CONTROL");
++      start_streams(LIMIT_SAMPLES, LIMIT_SAMPLES);
++      wait (stream_index[0] >= 64 && stream_index[1] >= 64);
++
++      for (int round = 0; round < LIMIT_ROUNDS; round++) begin
++        note($sformatf("limit table round %0d while both channels measure", round));
++        batch_clear();
++        for (int k = 0; k < 512; k++) begin
++          channel = k % 2;
++          word    = k / 2;
++          batch_add(1'b1, memory_address(channel, MEMORY_LIMITS, word), limit_pattern(channel, word, round));
++        end
++        for (int k = 0; k < 512; k++) begin
++          channel = k % 2;
++          word    = k / 2;
++          batch_add(1'b0, memory_address(channel, MEMORY_LIMITS, word), 32'h0);
++        end
++        batch_run_spaced();
++        batch_expect_okay("limit tables under measurement");
++        reported = 0;
++        wrong    = 0;
++        for (int k = 512; k < 1024; k++) begin
++          channel = (k - 512) % 2;
++          word    = (k - 512) / 2;
++          if (batch_data[k] !== limit_pattern(channel, word, round)) begin
++            wrong++;
++            if (reported < 4) begin
++              fail($sformatf("round %0d: ch%0d limit_table[%0d] reads %h after a write of %h while measuring",
++                             round, channel, word, batch_data[k], limit_pattern(channel, word, round)));
++              reported++;
++            end
++          end
++        end
++        if (wrong > 0) begin
++          fail($sformatf("round %0d: %0d of 512 limit table words differ from the host's writes", round, wrong));
++        end
++      end
++
++      if (!stream_on[0] || !stream_on[1]) begin
++        fail("the streams ended before the last limit table access");
++      end
++      @(negedge clk);
++      stream_on[0] = 1'b0;
++      stream_on[1] = 1'b0;
++      drain();
++      for (int k = 0; k < 2; k++) begin
++        read_symbols(k, symbols[k]);
++        if (symbols[k] < longint'(stream_index[k] / 2 - 8)) begin
++          fail($sformatf("ch%0d measured %0d symbols of %0d samples", k, symbols[k], stream_index[k]));
++        end
++      end
++      note($sformatf("%0d and %0d symbols measured during the limit table accesses", symbols[0], symbols[1]));
++    endtask
++
++    // ==========================================================================
++    // Long freeze of channel 1
++    // ==========================================================================
++
++    // A freeze of channel 1 with HISTORY[8:0] above 127 keeps the event's
++    // symbol 0 and the next HISTORY[8:0] symbols.
++    static task test_history_post();
++      longint symbols;
++      watchdog_set("long freeze", 1000000.0);
++      single_stream(POST_SAMPLES);
++      single_limit_table(1);
++      write_check(channel_register(1, CH_REGION_MASK), 32'h0000_0002, "REGION_MASK");
++      write_check(channel_register(1, CH_TRIGGER_MASK), {24'h0, SINGLE_CAUSE}, "TRIGGER_MASK");
++      write_check(channel_register(1, CH_HISTORY), 32'(LONG_POST), "HISTORY");
++      match_mode[1]    = MATCH_FREE;
++      free_deadline[1] = -1;
++      free_seen[1]     = 1'b0;
++      prefill_measure(1, POST_WORDS);
++      single_control(1, 32'h0000_0071);
++
++      note($sformatf("freeze of ch1 with HISTORY %0d", LONG_POST));
++      single_burst(0, POST_SAMPLES);
++      read_symbols(1, symbols);
++      if (symbols < longint'(LONG_POST + 16)) begin
++        fail($sformatf("only %0d symbols were measured", symbols));
++      end
++      expect_status(1, 32'h1, 32'h1, "after the long freeze");
++      expect_history(1, 0, 0, LONG_POST, POST_WORDS, "history of a long freeze");
++    endtask
++
++    // ==========================================================================
++    // MBIST setup length
++    // ==========================================================================
++
++    // Each trial stops the event log test with tap_rst_n at the same offset
++    // from the start update and the same phase of tck to clk. The setup ahead
++    // of the first write has a fixed length, and the trials therefore clear
++    // the same words whatever the wait between bist_mode and start.
++    static task test_bist_setup();
++      int cleared;
++      int first_cleared;
++      int reported;
++      watchdog_set("MBIST setup length", 2000000.0);
++      first_cleared = -1;
++      for (int trial = 0; trial < 3; trial++) begin
++        batch_clear();
++        for (int word = 0; word < SETUP_WORDS; word++) begin
++          batch_add(1'b1, log_address(word), 32'h6E00_0000 | 32'(word + 1));
++        end
++        batch_run();
++        batch_expect_okay("event log fill before a stopped BIST");
++        ijtag_set_sibs(3'b100);
++        wait_until(real'(longint'($realtime / RUN_ALIGN_NS) + 1) * RUN_ALIGN_NS);
++        tdr_write(2, 9'h006);
++        wait_bist_enable(1'b1);
++        wait_until(real'(longint'($realtime / RUN_ALIGN_NS) + 2 + ((trial == 2) ? 1 : 0)) * RUN_ALIGN_NS);
++        tdr_write(2, 9'h007);
++        wait_until(update_time + real'(SETUP_STOP_CYCLES) * clk_period_ns);
++        pulse_tap_rst_n(TAP_RESET_MIN_NS);
++        wait_bist_enable(1'b0);
++
++        batch_clear();
++        for (int word = 0; word < SETUP_WORDS; word++) begin
++          batch_add(1'b0, log_address(word), 32'h0);
++        end
++        batch_run();
++        batch_expect_okay("event log reads after a stopped BIST");
++        cleared = 0;
++        while (cleared < SETUP_WORDS && batch_data[cleared] === 32'h0) begin
++          cleared++;
++        end
++        if (cleared == 0 || cleared == SETUP_WORDS) begin
++          fail($sformatf("trial %0d: %0d of %0d event log words cleared by a stopped BIST", trial, cleared, SETUP_WORDS));
++        end
++        reported = 0;
++        for (int word = cleared; word < SETUP_WORDS; word++) begin
++          if (batch_data[word] !== (32'h6E00_0000 | 32'(word + 1)) && reported < 4) begin
++            fail($sformatf("trial %0d: words 0 to %0d are cleared, then word %0d reads %h", trial, cleared - 1, word,
++                           batch_data[word]));
++            reported++;
++          end
++        end
++        note($sformatf("trial %0d: event log words 0 to %0d cleared", trial, cleared - 1));
++        if (first_cleared < 0) begin
++          first_cleared = cleared;
++        end else if (cleared != first_cleared) begin
++          fail($sformatf("trial %0d clears %0d words and trial 0 cleared %0d, with the same stop offset",
++                         trial, cleared, first_cleared));
++        end
++      end
++      ijtag_expect_length(3, "after the stopped BIST runs");
++      read_check(REG_STATUS, 32'h0, "global STATUS after the stopped BIST runs");
++    endtask
++
++    // ==========================================================================
+     // Cases of each test
+     // ==========================================================================
+ 
+@@ -4426,27 +5080,34 @@
  
      kingbird_steps::power_on_reset(tck_running);
      case (test_name)
@@ -577,17 +793,32 @@
 +      "adapt_off_end":    kingbird_steps::test_adapt_off_end();
 +      "adapt_off_stream": kingbird_steps::test_adapt_off_stream();
 +      "adaptation":       kingbird_steps::test_adaptation();
++      "limit_meet":       kingbird_steps::test_limit_meet();
++      "history_post":     kingbird_steps::test_history_post();
++      "bist_setup":       kingbird_steps::test_bist_setup();
 +      default:            kingbird_steps::fail($sformatf("unknown test '%s'", test_name));
      endcase
      if (case_list != "" && !case_loaded && error_count == 0) begin
        kingbird_steps::fail("no case was played");
-@@ -4459,6 +4908,10 @@
+@@ -4459,6 +5120,22 @@
            kingbird_steps::restart_run("single_shot");
            kingbird_steps::test_single();
          end
 +        "adaptation": begin
 +          kingbird_steps::restart_run("adapt_on");
 +          kingbird_steps::test_adaptation();
++        end
++        "limit_meet": begin
++          kingbird_steps::restart_run("limit_meet");
++          kingbird_steps::test_limit_meet();
++        end
++        "history_post": begin
++          kingbird_steps::restart_run("history_post");
++          kingbird_steps::test_history_post();
++        end
++        "bist_setup": begin
++          kingbird_steps::restart_run("bist_setup");
++          kingbird_steps::test_bist_setup();
 +        end
          default: kingbird_steps::fail($sformatf("unknown test '%s' after test %s", then_name, test_name));
        endcase
