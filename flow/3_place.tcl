@@ -49,13 +49,19 @@ estimate_parasitics -placement
 # chains with 2 to 3 ns edges, 1.1 to 1.2 ns short of the period. A layout
 # limit of 0.75 ns with 20% margin makes repair build proper trees; the
 # sign-off constraints keep the library's limits.
+#
+# Constant nets go first. Global placement buffered the tie-high net of the
+# reset pins of all registers without reset, and a tree left on it gave 295
+# reset pins edges of up to 4 ns at the slow corner in release 1.2. Its
+# buffers give way to tie cells, and each tie cell is then given few loads.
+source flow/tie_buffers.tcl
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
 set_max_transition 0.75 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 foreach pin $case_pins {
     set_case_analysis 0 $pin
 }
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
 
 join_region_groups
 detailed_placement

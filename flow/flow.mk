@@ -65,7 +65,7 @@ $(RESULTS)/3_2_scan.def: $(RESULTS)/3_1_global_place.def flow/3_2_scan.tcl flow/
 	$(LAYOUT_RUN) flow/3_2_scan.tcl > $(LOGS)/3_2_scan.log 2>&1 || (tail -20 $(LOGS)/3_2_scan.log; exit 1)
 	grep "scan stitch:" $(LOGS)/3_2_scan.log | tail -1
 
-$(RESULTS)/3_place.def: $(RESULTS)/3_2_scan.def flow/3_place.tcl flow/region_groups.tcl flow/report_timing.tcl
+$(RESULTS)/3_place.def: $(RESULTS)/3_2_scan.def flow/3_place.tcl flow/tie_buffers.tcl flow/region_groups.tcl flow/report_timing.tcl
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) flow/3_place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
 	head -8 $(RESULTS)/reports/3_place_timing.rpt
