@@ -3,19 +3,19 @@ kingbird,bench_cycles_per_symbol,8
 kingbird,bench_power_from_ns,144748
 kingbird,bench_power_to_ns,274924
 kingbird,bench_trigger_latency_cycles,21
-kingbird,cell_area_um2,2.26708e+06
+kingbird,cell_area_um2,2.24932e+06
 kingbird,core_area_um2,4.88319e+06
 kingbird,die_area_um2,5.0784e+06
-kingbird,excepted_endpoints,28644
+kingbird,excepted_endpoints,25406
 kingbird,exceptions,25
-kingbird,hold_slack_ns,0.073192
+kingbird,hold_slack_ns,0.0751
 kingbird,max_delays_ns,140
 kingbird,period_ns,8
-kingbird,power_mw,159.659
-kingbird,setup_slack_ns,0.018715
-kingbird,synth_cells,133875
-kingbird,timed_endpoints,143214
-kingbird,wire_length_um,8.08083e+06
+kingbird,power_mw,157.678
+kingbird,setup_slack_ns,0.028491
+kingbird,synth_cells,133967
+kingbird,timed_endpoints,138611
+kingbird,wire_length_um,7.67556e+06
 kingbird_eco1,bench_cycles_per_symbol,8
 kingbird_eco1,bench_power_from_ns,144748
 kingbird_eco1,bench_power_to_ns,274924
