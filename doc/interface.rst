@@ -11,10 +11,13 @@ TAP, and the scan ports. This document gives everything that is visible at
 those ports, fully enough to verify the block from it and the design
 specification's arithmetic.
 
-The document covers release 1.0 and release 1.1. Release 1.1 adds single
+The document covers releases 1.0 to 1.2. Release 1.1 adds single
 acquisition (section 3.4), with CONTROL[6], STATUS[4] and a new ID value, and
 changes nothing else. Every field, rule and table row that belongs to release
-1.1 alone is marked so. In release 1.0 those fields read 0 and ignore writes.
+1.1 and later alone is marked "release 1.1". In release 1.0 those fields read
+0 and ignore writes. Release 1.2 changes only the ID value, and behaviour that
+release 1.1 did not meet: a change of CONTROL[1] (section 3.2) and a memory
+write at rst_n (section 9).
 
 2. Ports
 ========
@@ -384,15 +387,15 @@ not listed read 0 and ignore writes.
 =======  ============  ======  ============  ====================================================
 Offset   Name          Access  Reset         Content
 =======  ============  ======  ============  ====================================================
-0x0000   ID            RO      0x4B42_0101   block identifier, [7:0] revision
+0x0000   ID            RO      0x4B42_0102   block identifier, [7:0] revision
 0x0004   STATUS        RO      0x0000_0000   [0] BIST enable, [31:1] 0
 0x0008   EVENT_COUNT   RO      0x0000_0000   [31:0] events logged since rst_n, wraps
 0x000C   LOG_POINTER   RO      0x0000_0000   [7:0] next event number modulo 256, [31:8] 0
 0x0010   SCRATCH       RW      0x0000_0000   [31:0] no function
 =======  ============  ======  ============  ====================================================
 
-ID reads 0x4B42_0101 in release 1.1, whose revision field ID[7:0] is 0x01,
-and 0x4B42_0100 in release 1.0.
+ID reads 0x4B42_0102 in release 1.2, whose revision field ID[7:0] is 0x02,
+0x4B42_0101 in release 1.1 and 0x4B42_0100 in release 1.0.
 
 STATUS[0] follows the bist_mode bits of the three test data registers,
 synchronized to clk, within four clk cycles, once the bits have been seen all

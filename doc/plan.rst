@@ -17,8 +17,8 @@ chip's JTAG TAP through an IEEE 1687 network.
 
 The block is one flat level, ``kingbird``. No partition is hardened, so the
 timing of the block is the flat timing of this level and no hierarchical
-timing script applies. Release 1.1 is a change in the metal layers of that
-level, signed off as its own level ``kingbird_eco1`` (section 12).
+timing script applies. The level signs off the design of the latest release,
+whose changes stand as patches to the release 1.0 sources (section 12).
 
 Ports, registers, the event format and the host's view of every ordering
 question are given in the Kingbird-MQT interface specification. This document
@@ -766,8 +766,8 @@ Symbols must be at least 4 cycles apart.
 Each channel's cause byte is qualified as q = cause AND TRIGGER_MASK. An event
 is raised when q is not zero and the channel is armed (CONTROL[0] = 1) in the
 cycle of ``meas_valid``. The event is {channel, q[7:0], meas_index[31:0]}, 41
-bits. In release 1.1 the channel's ``event_hold`` must also be low in that
-cycle (section 12.1).
+bits. The channel's ``event_hold`` must also be low in that cycle (section
+12.1).
 
 The trigger unit has three registered stages. The qualification register holds
 each channel's event in the cycle after ``meas_valid``. A two-entry merge queue
@@ -1097,18 +1097,23 @@ the slower channel over the steady state after lock, with samples offered every
 four cycles and no symbol-rate offset, and ``FIGURE trigger_latency_cycles``,
 the longest latency seen, in every run that triggers.
 
-12. Release 1.1 engineering change
-==================================
+12. Releases
+============
 
-12.1 Change
------------
+Release 1.0 (commit ed052bc) is the design of the sections above. Release
+1.1 added single acquisition as a metal-only change of release 1.0 on its
+spare cells, and release 1.2 mends three faults of release 1.1 in a new
+layout. The RTL and testbench of release 1.0 stay as released. Each later
+change stands as patches in ``eco/``, which make applies in order to a copy
+under ``build/src`` (``flow/source.mk``), and ``design.json`` names that copy.
+Level ``kingbird`` signs off the patched design with the locked limits.
 
-Release 1.1 adds single acquisition, in which a channel raises one event and
-then holds back every later one until the host rearms it (interface
-specification, section 3.4). Release 1.0 is frozen, so the change is an
-engineering change order (ECO) in the metal layers alone, on the spare cells
-of section 7.4, and the base masks of release 1.0 stay valid. The new logic is
-listed below.
+12.1 Single acquisition
+-----------------------
+
+In single acquisition a channel raises one event and then holds back every
+later one until the host rearms it (interface specification, section 3.4).
+The logic is listed below.
 
 ==============  ========================  ===============================================
 Signal          Unit                      Function
@@ -1122,7 +1127,6 @@ Signal          Unit                      Function
 ``event_hold``  u_chN/u_config to         ``cfg_single`` AND ``fired``, which clears the
                 u_trigger                 channel's ``qual_valid`` input
 read data       u_chN/u_config            CONTROL[6] and STATUS[4] into the read value
-ID[0]           u_regs                    1, so that ID reads 0x4B42_0101
 ==============  ========================  ===============================================
 
 Fired is set by the history event at the head of the merge queue, in the same
@@ -1132,124 +1136,23 @@ queue head clear it, and the next symbol would then raise a second event while
 the history kept the first one's window. The history event comes two or three
 cycles after ``meas_valid`` (section 5.5), and a channel's next ``meas_valid``
 comes at least four cycles after it, so ``event_hold`` already shows the event
-when the next symbol is qualified. Single and fired therefore sit in the
-channel's register unit, beside the arm rise and rearm strobes, and only
-``event_hold`` crosses to the qualifier at the east end of the die.
+when the next symbol is qualified. The set term reads a copy of the queue
+head's valid bit (``head_valid_copy``), loaded from the same next state.
 
-12.2 Sources and build
-----------------------
+Release 1.1 mapped this logic by hand onto 46 spare cells of the release 1.0
+database and routed its 107 nets on Metal2 to Metal4 with every other net
+held, so that the base masks stayed valid. It was signed off as level
+``kingbird_eco1``. That ECO stage (``flow/eco.mk``, ``flow/7_*.tcl``) and its
+configuration stay in the tree as the record of release 1.1 and run at commit
+55abab2 (run records, section 9). Release 1.2 no longer needs it.
 
-The RTL, testbench and scripts of release 1.0 stay as they are, and make
-rebuilds the release 1.0 final database from them. The change to the RTL is a
-patch in ``eco/``, which make applies to a copy of the RTL, and the testbench
-runs of single acquisition are added to a copy of the testbench in the same
-way. The patched RTL is synthesized as the reference netlist of the ECO level.
-The ECO stage itself is a script on the routed release 1.0 database.
+12.2 Release 1.2
+----------------
 
-12.3 Mapping onto spare cells
------------------------------
-
-The new logic is mapped by hand onto spare cells in a short netlist edit
-script, ``flow/7_1_eco.tcl``, which names each cell and net that it uses.
-Each net of release 1.0 that it reads is checked first: its driver must be
-the cell read off the release 1.0 database, its loads must stay within the
-library's fanout limit of 8, and it must have no wire above Metal4
-(section 12.4). The spares are taken from the groups below.
-
-=================  ==================  ==================================================
-Group              Place (um)          Function in release 1.1
-=================  ==================  ==================================================
-spare_ch0_06       1862, 809           channel 0: ``cfg_single``, ``fired``, their next
-                                       state, ``event_hold`` and CONTROL[6] read data
-spare_ch1_06       1862, 1028          the same for channel 1
-spare_ch0_05       1663, 809           channel 0: STATUS[4] read data
-spare_ch1_05       1663, 1028          channel 1: STATUS[4] read data
-spare_ch0_16       2107, 586           channel 0: repeater on ``event_hold``
-spare_shared_00    2329, 1028          copy of the queue head's valid bit, channel 1's
-                                       qualifier gate and repeater, STATUS decode buffer
-spare_shared_02    2329, 586           channel 0's qualifier gate, ID bit 0, queue
-                                       channel bit buffers
-=================  ==================  ==================================================
-
-The change takes 46 spares: 5 sg13g2_sdfrbpq_1, 8 sg13g2_nand2_2, 11
-sg13g2_nor2_2, 14 sg13g2_inv_2 and 8 sg13g2_mux2_2. A multiplexer loads
-``cfg_single`` from write data bit 6 when the channel's CONTROL write strobe
-is high. The next state of ``fired`` is (``fired`` OR set) AND NOT clear, in
-NAND, NOR and inverter cells, with the set term from ``cfg_single``, the queue
-head's valid bit and its channel bit, and the clear term from the arm rise and
-rearm strobe flip-flops. The read data of CONTROL[6] and STATUS[4] enter one
-input of the gate that already forms bit 6 or bit 4 of the read data register,
-through a multiplexer that forces that input to its active level when the
-register is addressed and the bit is 1. At the qualifier a multiplexer clears
-the next state of ``qual_valid`` while ``event_hold`` is high, and ID bit 0 is
-set the same way in the global read data. Constants come from a tie cell of
-the same group that keeps other loads.
-
-Two signals are not tapped where the RTL would suggest. The queue head's
-valid bit runs on Metal5 and TopMetal1, which must stay as released, so a
-spare flip-flop beside the trigger unit holds a copy of it, loaded from its
-next state (queue_valid[1] or either channel's qualified event) in the same
-cycle. The queue head's channel bit and the STATUS address decode start paths
-that have little slack or a long wire already, so each is buffered by a
-spare inverter beside its driver, which then drives the long wires to both
-register units.
-
-No cell is added, removed, moved or resized. The inputs of a used spare leave
-their tie cells for the nets of the change, and the tie cells stay in place
-with the inputs that remain. Each spare flip-flop's clock pin joins an
-ungated clk leaf near it that stays within the fanout limit of 8 with the new
-sinks (leaves 28, 66 and 143), and its reset pin joins a buffer net of the
-synchronized rst_n.
-
-The design has full scan, so each used spare flip-flop joins a scan chain in
-metal. Its scan enable comes from a nearby scan_en buffer net and its scan
-data from a chain flip-flop on the same clk leaf, so that the shift path has
-no skew, and the flip-flop that followed that one takes the spare's output.
-Chain 13 gains channel 0's two flip-flops after cfg_avg_limit[3], chain 8
-channel 1's after cfg_avg_limit[8], and chain 11 the queue valid copy after
-the global rb_rdata[20]. The scan chain order delivered with the netlist
-follows the new order.
-
-12.4 Routing
-------------
-
-The ECO nets are the 107 nets whose pins change: 46 new nets, 27 tie nets of
-the used groups, 14 signals that gain loads, 3 clk leaves, 3 resets, 3 scan
-enables, 3 chain links, 7 gate inputs that move to a spare, and one net
-whose Metal2 wire ran over a spare flip-flop's output pin and left it no
-access point. They lose their wires and are routed in a scratch session,
-``flow/7_2_eco_route.tcl``, from the edited DEF. In that session every other
-net is a special net, and those within 150 um of the change keep their wires
-as special wires, so that the router takes them as fixed and can neither move
-nor rip them up. The ECO nets are routed on Metal2 to Metal4 only. Their
-wiring then replaces their entries in the edited DEF, and Metal5, TopVia1 and
-TopMetal1, which carry the grid and the clock trunk, keep every shape.
-
-A net that gains a load is routed again whole, so every release 1.0 net of
-the change must lie below Metal5. Seven of the first choices of tap did not,
-and were replaced by copies of the same signal, by a buffer beside the
-driver, or, for the queue head's valid bit, by the copy flip-flop of section
-12.3.
-
-12.5 Sign-off
--------------
-
-Release 1.1 is signed off as its own level, ``kingbird_eco1``, with exactly the
-limits of release 1.0. Its reference is the synthesized netlist of the patched
-RTL, and its frozen-layout check compares the ECO layout with the release 1.0
-final database. The check requires the base layers, ports, pins, pin order,
-outline, Metal5, TopVia1 and TopMetal1 to be unchanged, no cell to be added,
-removed, moved or resized, and exactly the 107 ECO nets to be routed again.
-The release 1.0 level ``kingbird`` keeps its configuration and stays signed
-off.
-
-``make signoff`` rebuilds release 1.0, applies the ECO and signs off both
-levels. Timing is checked in every mode and corner as for release 1.0, with
-the new clock sinks in the skew. The scan shift simulation runs through every
-chain of the ECO netlist, and the four-state simulation and memory BIST run on
-it too. Every release 1.0 run of the testbench is run on the ECO design, where
-only the ID value and the CONTROL read mask change, and runs of single
-acquisition are added, among them a rearm in each cycle from an event's
-qualification to its history event. CI builds both levels through routing and
-proves each final netlist equal to its RTL, the ECO netlist to the patched
-copy.
+Release 1.2 mends the equalizer's adaptation control (section 5.2: the
+enable of a slot not yet in progress follows CONTROL[1], and a kept slot ends
+at once when adaptation goes off) and makes every SRAM write safe against
+rst_n (section 6). The ID reads 0x4B42_0102. The new registers without reset
+change cell types and placement, which a metal-only change can't do, so the
+patched design is synthesized and laid out anew with the flow of release
+1.0: same outline, pins, macro placement, power grid and spare cell groups.
