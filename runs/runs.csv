@@ -34,3 +34,9 @@ signoff eco1b ECO layout (all but drc; --record),58d75c6,0.019,0.000,0.073,0,0,2
 signoff eco1_drc ECO GDS with the extra rules (862 rules; 65.8 min),58d75c6,,,,,0,2267082,150172
 signoff rel11 clean clone of 33be841 (release bars; both levels; 135 min),33be841,0.019,0.000,0.073,0,0,2267082,150172
 ci16 clean clone of 7f5f62a (CI 38.9 min; both levels; same final DEFs),7f5f62a,0.219,0.000,0.086,0,0,2267082,150172
+1_synth release 1.2 patched sources,98a6ba3,-1.28,,,,,2846933,133982
+trial11 release 1.1 patched sources laid out anew (routed repair),55abab2,-0.873,-50.765,0.078,,0,,
+layout l12a release 1.2 first layout (flow of release 1.0),98a6ba3,0.254,0.000,0.090,,0,2260554,149648
+signoff r12a l12a (stopped; electrical 295 RESET_B slews; insertion 3.051 ns),98a6ba3,,,,,,2260554,149648
+layout l12d release 1.2 with tie_buffers.tcl,be14e25,0.257,0.000,0.080,,0,2249319,148862
+signoff r12b l12d (--record; SIGNOFF PASS 29 passed; 28 min),be14e25,0.028,0.000,0.075,0,0,2249319,148862
