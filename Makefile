@@ -141,9 +141,12 @@ mbist-netlist:
 	SIMULATE="$(SIMULATE)" OPENROAD="$(OPENROAD)" MBIST_NETLIST_OUT=build/mbist_netlist$(CHECK_SUFFIX) \
 	    bash tests/mbist_netlist/run.sh
 
-# The last netlist of the flow against the RTL.
-EQ_THREADS ?= 4
-EQ_BUDGET  ?= 600
+# The last netlist of the flow against the RTL. The release 1.2 netlist's
+# proof took 396 s on 4 threads beside a sign-off run, and in CI, beside the
+# other checks and a second build, left 488 points open after 600 s; it gets
+# 8 threads and 1,200 s.
+EQ_THREADS ?= 8
+EQ_BUDGET  ?= 1200
 
 equivalence:
 	OPENROAD="$(OPENROAD)" EQ_TAPS=$(EQ_TAPS) EQUIV_OUT=build/equiv$(CHECK_SUFFIX) \

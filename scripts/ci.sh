@@ -17,7 +17,9 @@ mkdir -p build/ci
 # single-thread timing runs) goes beside the tree and routing stages. The
 # source lane takes the other 4, as sign-off's -j and within the unit tests'
 # own counts (4 at most). Changing a count inside the layout stages could
-# change the layout; the rule checker's only changes its time.
+# change the layout; the rule checker's only changes its time. The checks of
+# the final netlist run side by side after the source lane has ended, the
+# equivalence proof on 8 threads among them.
 source_jobs=${CI_SOURCE_JOBS:-4}
 lanes=${CI_LANES:-source flow}
 
