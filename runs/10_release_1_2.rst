@@ -343,3 +343,56 @@ LEF and GDS give the DEF's outline, 264 pins and layers with TopMetal2
 unused, each Liberty model's 409 checks agree with a timing run of the
 routed block within 3.2 ps at slow, 1.8 ps at typ and 1.5 ps at fast, and
 the check of the three SDCs passed.
+
+10.7 Clean clones and CI
+========================
+
+Run ci17 (``bash .ci/run`` with no HOME in a clean clone of commit 74d36ef)
+passed 32 of 33 steps in 35.9 minutes (source lane 637 s, flow lane 2,151
+s) and rebuilt the final DEF of the working checkout (SHA-256 1343882a...).
+It failed equivalence: the proof on 4 threads left 488 compare points open
+when its 600 s budget ran out, beside the other final-netlist checks and,
+in its last minutes, the start of the clean-clone release run. The proof
+now gets 8 threads and 1,200 s (commit e4623b8).
+
+Run ci18 (the same on a clean clone of e4623b8), beside the release run
+below for most of its time, passed 33 of 33 steps in 48.3 minutes (source
+lane 909 s, flow lane 2,895 s, equivalence 251 s) and rebuilt the same
+final DEF.
+
+Run rel12 (``make signoff`` with HOME unset in a clean clone of commit
+588a4c1, the layout and sources of r12b) built the layout from nothing, the
+final DEF of the working checkout, and passed the nine project checks
+(equivalence in 340 s on 4 threads, as that commit had it), in 90.8 minutes
+in all beside run ci18. Its
+sign-off under the release bars passed 28 checks and failed lvs, which
+could not run: the layout extractor crashed at its start (a null pointer in
+libc, right after reading its start-up file), with HOME unset::
+
+    ERROR lvs          6 of 7 items passed, 1160 s
+            error run: magic exited with -11: Switching to BOX tool.
+    SIGNOFF FAIL kingbird (not signed off): 28 passed; failed: lvs
+
+Run rel12b, the sign-off alone again in that clone with HOME set to an
+empty folder (``signoff run signoff/kingbird.toml --release -j 8``), gave
+SIGNOFF PASS with 29 checks passed (record 19 of 19, lvs among them) in 27.3 minutes. The lock check is not applicable in a clone without the locked
+copy beside it; it passed in the working checkout (r12b, 3 of 3).
+
+10.8 Open and unchecked
+=======================
+
+- CI takes longer than its 30-minute aim: 35.9 minutes mostly alone
+  (ci17) and 48.3 minutes beside a second build (ci18). The flow's patch
+  stage, eight rounds over the rule checker's markers, is most of it.
+- Four mutants survive (section 10.2); the adaptation runs hit their
+  failing windows at few offsets and run at EQ_TAPS = 10 only.
+- The insertion delay at slow, 2.639 ns against 3.0 ns, is that of this
+  placement; the first layout's tree reached 3.051 ns with the same
+  settings.
+- The kit's extra DRC rules and the density check were not run on release
+  1.2; the ir check is static.
+- The rtl check rests 2,095 of 14,073 registers' next states on 64 random
+  runs with no difference; ``make equivalence`` proves the whole netlist.
+- With HOME unset, sign-off's lvs does not run (rel12); with an empty
+  HOME folder it does (rel12b). CI does not run lvs.
+- The design is about 28% above the planned 105,000 cells.

@@ -40,3 +40,7 @@ layout l12a release 1.2 first layout (flow of release 1.0),98a6ba3,0.254,0.000,0
 signoff r12a l12a (stopped; electrical 295 RESET_B slews; insertion 3.051 ns),98a6ba3,,,,,,2260554,149648
 layout l12d release 1.2 with tie_buffers.tcl,be14e25,0.257,0.000,0.080,,0,2249319,148862
 signoff r12b l12d (--record; SIGNOFF PASS 29 passed; 28 min),be14e25,0.028,0.000,0.075,0,0,2249319,148862
+ci17 clean clone of 74d36ef (CI 35.9 min; 32 of 33; equivalence out of its 600 s budget on 4 threads),74d36ef,0.257,0.000,0.080,,0,2249319,148862
+ci18 clean clone of e4623b8 (CI 48.3 min beside rel12; 33 of 33; same final DEF),e4623b8,0.257,0.000,0.080,,0,2249319,148862
+signoff rel12 clean clone of 588a4c1 (make signoff; HOME unset; 28 passed; lvs extractor crashed; 9 project checks pass),588a4c1,0.028,0.000,0.075,0,0,2249319,148862
+signoff rel12b clean clone of 588a4c1 (signoff --release with an empty HOME folder; SIGNOFF PASS 29 passed; 27.3 min),588a4c1,0.028,0.000,0.075,0,0,2249319,148862
